@@ -1,0 +1,506 @@
+Cardinal-RRT specification
+==========================
+
+Cardinal-RRT is one RRT-Connect motion-planning engine of the arm controller
+SoC. It takes a start and a goal configuration of a seven-joint arm, grows one
+tree from each, and returns a collision-free path one node per beat, from the
+goal to the start. The block is a flat hard macro (level ``cardinal_rrt``) with
+seven SRAM macros, clocked at 1,066 MHz (``clk_core``, 938 ps) with a register
+port on its own 250 MHz clock (``clk_reg``).
+
+The ports and registers, and every case where two requests meet on one address
+or resource, are specified in the interface notes (*Cardinal-RRT interface*).
+This document gives the formats, the algorithm as the reference model computes
+it, the microarchitecture, the clocks and resets, and the floorplan.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - joint angle
+     - 16-bit binary angle, 2^16 units per turn, unsigned in storage
+   * - configuration
+     - seven joint angles, joint *j* in bits 16j+15:16j (112 bits)
+   * - position, offset
+     - 16-bit two's complement, 1/4096 m per unit (range +/-8 m)
+   * - radius
+     - 16-bit unsigned, 1/4096 m per unit
+   * - rotation term, sine, cosine
+     - Q1.14 two's complement (16384 is 1.0)
+   * - squared distance
+     - exact unsigned integer, 34 bits
+
+The arithmetic helpers below are used throughout. ``>>`` is an arithmetic
+(flooring) shift.
+
+* ``sat16(v)`` clamps *v* to -32768..32767.
+* ``rnd(p)`` divides a product by 2^14 and rounds to nearest with ties away
+  from zero: ``(p + 8192) >> 14`` for p >= 0, and ``-((-p + 8192) >> 14)`` for
+  p < 0.
+* ``mulr(x, y) = sat16(rnd(x * y))`` for 16-bit signed *x* and *y*.
+* A sum of products is accumulated left to right, saturating after every
+  term: ``acc = sat16(acc + term)``.
+* ``wrap(v)`` maps a difference of two angles to -32768..32767:
+  ``((v + 32768) mod 65536) - 32768``.
+
+CORDIC
+~~~~~~
+
+Sine and cosine come from a 16-iteration rotation-mode CORDIC on an 18-bit
+datapath, exact as below. The angle table holds
+``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))`` for i = 0..15, that is 8192,
+4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The gain
+constant is ``K = 9949`` (0.60725 in Q1.14).
+
+#. Take the angle as signed, t = theta - 65536 if theta >= 32768.
+#. If t >= 16384 or t < -16384, add or subtract 32768 to bring it into
+   -16384..16383 and remember to negate the result.
+#. Start with x = K, y = 0, z = t.
+#. For i = 0..15: if z >= 0, ``x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]``;
+   otherwise ``x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]``.
+#. Negate x and y if step 2 asked for it. cos = sat16(x), sin = sat16(y).
+
+The flooring shifts and the integer angle table leave an error of up to about
+11 LSB against the exact sine and cosine (cos 0 gives 16383 and sin 0 gives 4),
+which is well inside the position resolution the collision check needs.
+
+Kinematics
+~~~~~~~~~~
+
+The arm is a chain of seven revolute joints in Denavit-Hartenberg form,
+T_i = Rz(theta_i) Tz(d_i) Tx(a_i) Rx(alpha_i). Each joint has four constants in
+the register bank: the offsets ``a`` and ``d`` (position units) and the twist
+as ``cos alpha`` and ``sin alpha`` (Q1.14). The base frame is R = identity
+(16384 on the diagonal) and p = 0. Rows are indexed r = 0..2 and columns 0..2.
+
+For each joint i = 0..6, with (c, s) = CORDIC(q_i), ns = sat16(-s) and
+nsa = sat16(-sin alpha_i), and for every row r, using the values of R from
+before each numbered step:
+
+#. ``R[r][0] = mulr(R[r][0], c) + mulr(R[r][1], s)`` and
+   ``R[r][1] = mulr(R[r][0], ns) + mulr(R[r][1], c)``
+#. ``p[r] = p[r] + mulr(R[r][2], d_i) + mulr(R[r][0], a_i)``, with R[r][0] from
+   step 1
+#. ``R[r][1] = mulr(R[r][1], cos alpha_i) + mulr(R[r][2], sin alpha_i)`` and
+   ``R[r][2] = mulr(R[r][1], nsa) + mulr(R[r][2], cos alpha_i)``
+
+Every sum is accumulated left to right with saturation. The frame after joint
+i carries the link spheres of link i: spheres 2i and 2i+1 for i = 0..5, and
+spheres 12 to 15 on link 6, the wrist and tool. A sphere k has an offset
+(ox, oy, oz) in its link frame and a radius, and its centre is
+
+``centre[r] = p[r] + mulr(R[r][0], ox) + mulr(R[r][1], oy) + mulr(R[r][2], oz)``
+
+again accumulated left to right with saturation.
+
+Collision
+~~~~~~~~~
+
+An obstacle is a sphere (x, y, z, radius). A link sphere with centre c and
+radius rs hits an obstacle o with radius ro when
+``(cx-ox)^2 + (cy-oy)^2 + (cz-oz)^2 < (rs + ro)^2``, both sides exact.
+
+A check of configuration Q runs 16 / L passes, where L is ``COLLISION_LANES``
+(1, 2 or 4). In pass p, lane l tests sphere L*p + l against obstacles 0 to n-1
+in order, all lanes on one obstacle a cycle. The check stops at the first
+obstacle slot in which any lane hits. The status counter of pairs tested grows
+by L for each obstacle slot tested, up to and including the slot that hit, so
+a check with no hit adds 16 n. With n = 0 every check passes and adds nothing.
+
+Validation of a configuration is the joint-limit check and then, only if that
+passes, the collision check. Joint j of Q is inside its limits when
+``(q_j - lower_j) mod 2^16 <= (upper_j - lower_j) mod 2^16``.
+
+Algorithm
+---------
+
+A query has a start tree and a goal tree, each of up to 512 nodes. A node is a
+configuration and the index of its parent. Node 0 of each tree is its root and
+is its own parent. A parent's index is always lower than its child's, so every
+walk toward a root ends.
+
+Sampler
+~~~~~~~
+
+The sampler is a 64-bit xorshift generator, loaded from the seed registers at
+the start of each query (a zero seed is replaced by ``0x9E3779B97F4A7C15``). One
+draw is ``s ^= s << 13; s ^= s >> 7; s ^= s << 17`` on 64 bits. A random sample
+takes two draws: joints 0 to 3 are the four 16-bit fields of the first, from
+the bottom, and joints 4 to 6 the three low fields of the second.
+
+Each tree has its own 8-bit sample count, cleared at the start of a query. With
+the goal-bias register N at zero every sample is random. Otherwise, each time
+tree A samples, its count grows by one, and when it equals N it is cleared and
+the sample is the other tree's root, without a draw. With one count for both
+trees and an even N, only one tree would ever get the biased sample.
+
+Step
+~~~~
+
+A step from node configuration M toward target T is computed per joint from the
+joint's lower limit, so that it never passes through the arc outside the
+limits:
+
+* ``u_m = (m_j - lower_j) mod 2^16``, ``u_t = (t_j - lower_j) mod 2^16``
+* ``delta = u_t - u_m`` (a 17-bit signed value), clamped to -S..S, where S is
+  the step-size register
+* ``q_j = (m_j + delta) mod 2^16``
+
+The step is *zero* when every delta is 0, and *reaches* the target when every
+delta was inside -S..S before clamping, that is when Q equals T.
+
+Search
+~~~~~~
+
+Each tree has a spatial hash of 256 buckets over joints 0 to 2. The bucket of
+a configuration is ``q0[15:13], q1[15:13], q2[15:14]`` (8 x 8 x 4 cells of
+45 x 45 x 90 degrees). A bucket holds up to six node indices, in slots, a count
+and a replacement pointer, and each tree has a 256-bit occupied vector. A
+bucket whose bit is clear is empty, whatever its macro word holds.
+
+Inserting node x into bucket b:
+
+* b not occupied: slot 0 = x, count = 1, pointer = 0, and b becomes occupied;
+* count below 6: slot[count] = x, count grows by one;
+* full: slot[pointer] = x and the pointer steps round 0 to 5, so the oldest
+  index is replaced and the newest node can be found.
+
+The nearest node of a tree to key K is the candidate with the smallest
+``dist(K, node) = sum over j of wrap(k_j - n_j)^2``, ties going to the lower
+node index. The candidates are:
+
+#. the indices in K's bucket, if it is occupied;
+#. otherwise, the indices in all occupied face neighbours of K's bucket (one
+   cell either way along each of the three axes, wrapping round), if any;
+#. otherwise, every node of the tree, which gives the exact nearest.
+
+Because the result is the minimum of (distance, index), the order in which
+candidates are compared does not matter.
+
+Query
+~~~~~
+
+#. Write the start as node 0 of the start tree and the goal as node 0 of the
+   goal tree, and validate the start, then the goal. If either fails, the
+   query ends with outcome INVALID_ENDPOINT and no path.
+#. Insert both roots into their hash buckets. Tree A, the active tree, is the
+   start tree and tree B the goal tree. Each iteration then runs the steps
+   below.
+#. Count the iteration. Sample a target T for tree A. Find A's nearest node n
+   to T, and step from it toward T, giving Q. If the step is zero, go to step 6.
+#. Validate Q. If it fails, go to step 6. Otherwise insert it into A as node
+   qa with parent n, and if A now holds 512 nodes, the query ends with outcome
+   TREE_FULL.
+#. Connect B toward Q. Find B's nearest node m to Q. Repeat: step from m toward
+   Q, giving Q2. If the step reaches Q, the trees join (step 7). Otherwise
+   validate Q2, and if it fails, stop connecting. If it passes, insert Q2 into
+   B with parent m, end the query with TREE_FULL if B now holds 512 nodes,
+   and continue from the new node as m.
+#. If the iteration count equals the iteration limit, the query ends with
+   outcome ITER_LIMIT. Otherwise swap the roles of A and B and go to step 3.
+#. On a join, node qa of tree A and node m of tree B are joined by one step.
+   Let g be the one of them in the goal tree and s the one in the start tree.
+   The path is the walk from the goal root out to g, followed by the walk from
+   s back to the start root, so each node, the two joined ones included, is
+   sent once. The outcome is PATH_FOUND.
+
+The iteration limit is 16 bits, and 0 stands for 65,536. The iteration count
+reported is the number of iterations begun. After INVALID_ENDPOINT the trees
+hold their roots, so NODES reads one node in each and ITERATIONS reads 0. If
+tree B already holds a node equal to Q, the connect reaches it with a zero
+step, and the path then carries that configuration twice in a row. The trees are emptied at the start
+of each query by clearing their occupied vectors and node counts, which takes
+one cycle, so old macro contents are never read.
+
+Path output
+~~~~~~~~~~~
+
+A path beat carries a configuration in bits 111:0, the first-beat flag in bit
+126 and the last-beat flag in bit 127; bits 125:112 are zero. The goal tree's
+parents point toward the goal, so its segment is walked from g to the goal
+root into a stack and read back in reverse. The stack is kept in the goal
+tree's hash macro, which is no longer needed after the join. It packs six
+9-bit indices a word, gathered in a register because the macro has no write
+mask, so a goal segment of 512 nodes takes 86 words. The start tree's segment
+follows the parents directly. A path has at most 1,024 beats.
+
+Microarchitecture
+-----------------
+
+The engine is one clock domain (``clk_core``) but for the register-port side
+(``clk_reg``). Its units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - sequencer
+     - ``rrt_sequencer``
+     - query, iteration and connect control, node and bucket writes,
+       occupied vectors, root validation, path walk and stack, counters
+   * - sampler, step
+     - ``rrt_sampler``, ``rrt_step``
+     - xorshift draws and goal bias; per-joint step, limit check, zero and
+       reach flags
+   * - search
+     - ``rrt_nn``, ``rrt_distance``
+     - bucket, neighbour and scan candidates; two squared distances a cycle;
+       running minimum
+   * - kinematics
+     - ``rrt_fk``, ``rrt_cordic``, ``rrt_mac`` x4
+     - a fixed schedule of multiply-accumulate operations over the register
+       file, and the sphere centres of each pass
+   * - collision
+     - ``rrt_check``, ``rrt_collision_lane`` x L
+     - pass control, sphere loading, obstacle streaming, first hit and pair
+       count
+   * - register file
+     - ``rrt_regfile``
+     - 48 x 16 flops, six read and three write ports, write-to-read bypass
+   * - interfaces
+     - ``rrt_task_in``, ``rrt_obs_in``, ``rrt_path_out``, ``rrt_regs``,
+       ``rrt_regport``
+     - port stages, register bank, register-port handshake across clocks
+   * - wrappers
+     - ``rrt_sram_256x128``, ``rrt_sram_256x64``, ``rrt_sram_128x64``,
+       ``rrt_clock_gate``, ``rrt_sync``
+     - macros, ICG cells, two-flop synchronizers
+
+Register file
+~~~~~~~~~~~~~
+
+Each read port has an address flop. In the cycle after the address is
+presented, the 48-to-1 multiplexer and the bypass from the three write ports
+drive the port's bus, and the consumer's operand flop captures it at the end
+of that cycle. A write lands at the end of its cycle. Every entry has its own
+clock gate, enabled by any write to it. Two writes to one entry in one cycle
+are a sequencer fault, caught by an assertion in the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - contents
+   * - 0 to 6
+     - target T (sample or connect target), joints 0 to 6
+   * - 7 to 13
+     - node M (nearest, or the node a connect continues from)
+   * - 14 to 20
+     - new configuration Q
+   * - 21 to 29
+     - rotation R, row-major
+   * - 30 to 32
+     - position p
+   * - 33 to 44
+     - sphere centres of one pass, lane l in 33 + 3l to 35 + 3l
+   * - 45 to 47
+     - unused
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - users
+   * - read 0 to 2
+     - MAC lanes 0 to 2
+   * - read 3
+     - MAC lane 3; search key
+   * - read 4
+     - search key; step (target); sphere loading; node write
+   * - read 5
+     - search key; step (node); sphere loading; node write
+   * - write 0
+     - MAC lanes 0 and 1
+   * - write 1
+     - MAC lanes 2 and 3
+   * - write 2
+     - sequencer: samples, node loads, step results
+
+The sequencer runs one unit at a time on the shared ports, so no two users
+drive a port in one cycle, and the bench asserts it.
+
+Kinematics unit
+~~~~~~~~~~~~~~~
+
+``rrt_fk`` reads Q, runs the seven angles through the CORDIC pipeline (two
+iterations a stage), and then steps through a fixed schedule that issues one
+operation a cycle to each of the four MAC lanes: load the accumulator from a
+register-file operand, or add the rounded product of an operand and a
+coefficient (c, s, -s, the joint's constants or a sphere offset). Each lane
+writes its result back when the schedule marks the last term. The schedule is
+generated by a script, committed with its output, which keeps every read
+after the write it depends on and never gives two lanes one write port in one
+cycle. It stops before writing a pass's sphere centres until the collision
+unit has taken the previous pass.
+
+MAC lane
+~~~~~~~~
+
+A lane has an operand stage, two multiply stages (two 16 x 8 partial products,
+then their sum and the rounding) and an accumulate stage with saturation.
+
+Search unit
+~~~~~~~~~~~
+
+The lookup follows the table below: 10 cycles from the register-file read of
+the key to the first compared distance, against a budget of 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - register-file read of joints 0 to 2 into operand flops (ports 3 to 5)
+   * - 2
+     - bucket index and occupied bit into the hash macro's address
+   * - 3
+     - hash macro read into the bucket register
+   * - 4
+     - first index into the node macro's address
+   * - 5
+     - node macro read into the candidate register
+   * - 6
+     - seven wrapped differences
+   * - 7, 8
+     - seven squares
+   * - 9
+     - sum to 34 bits
+   * - 10
+     - compare with the running minimum
+
+Nodes are interleaved over the two node macros of a tree by index bit 0
+(``node0`` holds even indices at address index/2), so a whole-tree scan reads
+two nodes a cycle and the distance unit has two lanes.
+
+Collision unit
+~~~~~~~~~~~~~~
+
+Each lane holds an active sphere and a next sphere. The collision unit loads
+the next spheres of all lanes from the register file while the current pass
+streams, and switches on the pass boundary without a gap. The obstacle macro
+gives one obstacle a cycle to all lanes. Each lane has five stages
+(differences, squares in two stages, sum, compare), and the obstacle index and
+pass travel with the data, so the first hit and the pair count are exact
+however many slots are in flight when it is seen.
+
+Throughput
+~~~~~~~~~~
+
+With 16 spheres and 64 obstacles, a full check is 16 x 64 / L cycles, 512 at
+two lanes. The figure ``validate_cycles`` is 1,024 times the busy cycles
+divided by the sphere-obstacle pairs tested, where busy cycles run from each
+query's goal beat to its last path beat as seen at the ports, summed over the
+workload, and the pairs come from the status counter. The target is 1088 / L,
+544 at two lanes, which leaves 32 cycles of overhead for each full check.
+
+This implementation overlaps the kinematics of each pass with the previous
+pass, and runs the other steps of an iteration one after the other. The
+measured figure is given in the README with the run that produced it.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk_core``
+     - 938 ps (func), 5.0 ns (shift)
+     - everything but the register-port side
+   * - ``clk_reg``
+     - 4.0 ns (func), 5.0 ns (shift)
+     - ``rrt_regport``'s port side
+
+The clocks are asynchronous. The register-port handshake crosses as two
+levels (request and acknowledge) through two-flop synchronizers, and the
+address, write data and read data are held stable by the handshake while the
+other side samples them.
+
+Every control flop resets synchronously from a two-stage reset synchronizer of
+its own domain, because no ASAP7 scan flop has an asynchronous reset. Datapath
+flops have no reset. A clock gate whose group holds a reset flop has the
+synchronized reset in its enable. In ``scan_mode`` the synchronizers are
+bypassed, so scan controls the resets directly.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset pulse must pass its own synchronizer (two cycles), act for one cycle,
+and be seen by the other side's handshake logic where the specification says
+so.
+
+* ``rst_core_n`` must be low for at least 16 ``clk_core`` cycles and at least
+  3 ``clk_reg`` cycles, whichever is longer (12 ns at the nominal clocks). The
+  three port cycles let the port side's synchronizer of the core reset capture
+  it, so that a request pending across the reset is cancelled (see the
+  interface notes).
+* ``rst_reg_n`` must be low for at least 3 ``clk_reg`` cycles. The core side
+  needs no notice, because the request level falls with the reset and the
+  core side returns its acknowledge to idle when it sees that.
+
+Scan
+~~~~
+
+Scan is full: every flop except the synchronizers is a scan flop, on eight
+chains. Chain 7 holds the ``clk_reg`` flops and chains 0 to 6 are balanced
+over ``clk_core``, so no chain mixes clocks. Chains are stitched by location
+after global placement, and no chain ends on a synchronizer's first stage.
+Each clock gate's test enable is ``scan_enable``.
+
+Floorplan
+---------
+
+The die is one level with the pins of the plan's edges: task and obstacle on
+the west, path on the east, and the register port, interrupt, clocks, resets
+and scan on the south. A 20 x 20 um keep-out at the north-east corner holds no
+rows, cells or M1 to M5 wiring, for the top's thermal sensor and process
+monitor.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - four ``fakeram_256x128`` (16.72 x 84.0)
+     - 5,618
+   * - two ``fakeram_256x64`` (16.72 x 42.0)
+     - 1,404
+   * - one ``fakeram7_128x64`` (16.72 x 21.6)
+     - 361
+   * - macros
+     - 7,383
+
+The standard-cell area comes from the first synthesis, and the core is sized
+so that cells and macros fill 52% of it at the start. The outline is 1.25:1
+(width to height), with the keep-out included in the core. The figures are in
+the README with the run that gave them.
+
+Placement
+~~~~~~~~~
+
+The four node macros stand along the north edge in back-to-back pairs, start
+tree to the west and goal tree to the east, with the hash macro of each tree
+beside its pair, and their pins face channels that carry their buses. The
+obstacle macro sits at the west edge, next to the obstacle input and the
+collision lanes. The register file is at the centre with the MAC lanes, the
+collision lanes and the distance unit around it. The path output registers
+line the east edge below the keep-out.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 followpins, M5 and M6 straps, and M7 straps that carry the block's
+supply pins. M8 and M9 stay empty for the top's mesh. Signal routing uses M1
+to M7.

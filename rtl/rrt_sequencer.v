@@ -1,0 +1,783 @@
+// Query control: roots, extend and connect iterations, node and bucket writes, path walk.
+module rrt_sequencer (
+    input  wire          clk,
+    input  wire          rst,
+
+    // task and scene
+    input  wire          query_start,
+    input  wire [111:0]  start_cfg,
+    input  wire [111:0]  goal_cfg,
+    input  wire [15:0]   iter_limit,
+    input  wire [7:0]    obs_count,
+
+    // sampler
+    output reg           sampler_load,
+    output reg           sampler_request,
+    output wire          sampler_tree,
+    input  wire          sampler_done,
+    input  wire          sampler_biased,
+    input  wire [111:0]  sample,
+
+    // search
+    output reg           nn_start,
+    output reg           nn_tree,
+    output wire [9:0]    nn_node_count,
+    output wire [255:0]  nn_occupied,
+    input  wire          nn_done,
+    input  wire [8:0]    nn_nearest,
+    input  wire          nn_hash_ce,
+    input  wire [7:0]    nn_hash_addr,
+    input  wire [1:0]    nn_node_ce,
+    input  wire [15:0]   nn_node_addr,
+
+    // step
+    output reg           step_start,
+    output reg           step_copy,
+    input  wire          step_done,
+    input  wire          step_zero,
+    input  wire          step_reaches,
+    input  wire          step_in_limits,
+    input  wire [111:0]  q_config,
+
+    // kinematics and collision
+    output reg           fk_start,
+    input  wire          fk_busy,
+    output reg           check_start,
+    input  wire          check_done,
+    input  wire          check_hit,
+    input  wire [11:0]   check_pairs,
+
+    // register file write port 2
+    output wire          rf_we,
+    output wire [5:0]    rf_waddr,
+    output wire [15:0]   rf_wdata,
+    output wire          searching,
+    output wire          stepping,
+
+    // tree macros: node macro k of tree t at index 2t+k, hash macro of tree t at index t
+    output reg  [3:0]    node_ce,
+    output reg  [3:0]    node_we,
+    output reg  [31:0]   node_addr,
+    output reg  [255:0]  node_wdata,     // tree t at [128t+127:128t]
+    input  wire [511:0]  node_rdata,
+    output reg  [1:0]    hash_ce,
+    output reg  [1:0]    hash_we,
+    output reg  [15:0]   hash_addr,
+    output reg  [63:0]   hash_wdata,
+    input  wire [127:0]  hash_rdata,
+
+    // path output
+    output reg           beat_valid,
+    output reg  [127:0]  beat_data,
+    input  wire          beat_space,
+    input  wire          path_empty,
+
+    // status
+    output wire          busy,
+    output reg           query_end,
+    output reg  [2:0]    outcome,
+    output reg  [10:0]   path_length,
+    output reg  [16:0]   iterations,
+    output wire [9:0]    nodes_start,
+    output wire [9:0]    nodes_goal,
+    output reg  [31:0]   pairs
+);
+
+    // OUTCOMES
+    localparam [2:0] OUT_PATH      = 3'd1;
+    localparam [2:0] OUT_TREE_FULL = 3'd2;
+    localparam [2:0] OUT_LIMIT     = 3'd3;
+    localparam [2:0] OUT_INVALID   = 3'd4;
+
+    // REGISTER-FILE BASES
+    localparam [5:0] BASE_T = 6'd0;
+    localparam [5:0] BASE_M = 6'd7;
+
+    // STATES
+    localparam [5:0] S_IDLE           = 6'd0;
+    localparam [5:0] S_ROOT_WRITE     = 6'd1;
+    localparam [5:0] S_ROOT_LOAD      = 6'd2;
+    localparam [5:0] S_ROOT_STEP      = 6'd3;
+    localparam [5:0] S_ROOT_CHECKED   = 6'd4;
+    localparam [5:0] S_ROOT_HASH      = 6'd5;
+    localparam [5:0] S_ITER           = 6'd6;
+    localparam [5:0] S_SAMPLE_WAIT    = 6'd7;
+    localparam [5:0] S_EXT_SEARCH     = 6'd8;
+    localparam [5:0] S_EXT_NEAREST    = 6'd9;
+    localparam [5:0] S_EXT_STEP       = 6'd10;
+    localparam [5:0] S_EXT_STEPPED    = 6'd11;
+    localparam [5:0] S_EXT_VALID      = 6'd12;
+    localparam [5:0] S_EXT_INSERTED   = 6'd13;
+    localparam [5:0] S_CONN_SEARCH    = 6'd14;
+    localparam [5:0] S_CONN_NEAREST   = 6'd15;
+    localparam [5:0] S_CONN_STEP      = 6'd16;
+    localparam [5:0] S_CONN_STEPPED   = 6'd17;
+    localparam [5:0] S_CONN_VALID     = 6'd18;
+    localparam [5:0] S_CONN_INSERTED  = 6'd19;
+    localparam [5:0] S_ITER_END       = 6'd20;
+    localparam [5:0] S_JOIN           = 6'd21;
+    localparam [5:0] S_GOAL_READ      = 6'd22;
+    localparam [5:0] S_GOAL_PUSH      = 6'd23;
+    localparam [5:0] S_POP_READ       = 6'd24;
+    localparam [5:0] S_POP_WORD       = 6'd25;
+    localparam [5:0] S_POP_NODE       = 6'd26;
+    localparam [5:0] S_POP_CAPTURE    = 6'd27;
+    localparam [5:0] S_POP_BEAT       = 6'd28;
+    localparam [5:0] S_START_READ     = 6'd29;
+    localparam [5:0] S_START_CAPTURE  = 6'd30;
+    localparam [5:0] S_START_BEAT     = 6'd31;
+    localparam [5:0] S_DRAIN          = 6'd32;
+    localparam [5:0] S_END            = 6'd33;
+    localparam [5:0] S_CFG_WRITE      = 6'd34;
+    localparam [5:0] S_NODE_READ      = 6'd35;
+    localparam [5:0] S_NODE_CAPTURE   = 6'd36;
+    localparam [5:0] S_VALIDATE       = 6'd37;
+    localparam [5:0] S_CHECK_WAIT     = 6'd38;
+    localparam [5:0] S_FK_WAIT        = 6'd39;
+    localparam [5:0] S_INSERT         = 6'd40;
+    localparam [5:0] S_INSERT_MERGE   = 6'd41;
+    localparam [5:0] S_INSERT_DONE    = 6'd42;
+    localparam [5:0] S_SEARCH_WAIT    = 6'd43;
+    localparam [5:0] S_STEP_WAIT      = 6'd44;
+
+    reg [5:0]   state;
+    reg [5:0]   return_state;
+    reg [5:0]   after_write;
+
+    // QUERY STATE
+    reg          active_tree;           // tree A: 0 start, 1 goal
+    reg          root_goal;             // which root is being validated
+    reg  [9:0]   count_start;
+    reg  [9:0]   count_goal;
+    reg  [255:0] occupied_start;
+    reg  [255:0] occupied_goal;
+    reg  [8:0]   index_n;
+    reg  [8:0]   index_qa;
+    reg  [8:0]   index_m;
+    reg  [8:0]   index_walk;
+    reg          valid;
+    reg          check_hit_q;
+
+    // SUBROUTINE ARGUMENTS
+    reg  [111:0] cfg_stage;
+    reg  [8:0]   parent_stage;
+    reg  [5:0]   write_base;
+    reg  [2:0]   write_joint;
+    reg          access_tree;
+    reg  [8:0]   access_index;
+    reg  [8:0]   insert_parent;
+    reg  [7:0]   insert_bucket;
+    reg          insert_fresh;
+    reg  [8:0]   new_index;
+
+    // PATH STACK
+    reg  [53:0]  stack_word;
+    reg  [2:0]   stack_fill;
+    reg  [6:0]   stack_pointer;
+    reg  [2:0]   stack_top_fill;
+    reg          stack_top;
+    reg  [53:0]  pop_word;
+    reg  [2:0]   pop_slot;
+    reg  [111:0] beat_stage;
+    reg          beat_last;
+
+    assign busy          = (state != S_IDLE) || query_start;
+    assign sampler_tree  = active_tree;
+    assign nodes_start   = count_start;
+    assign nodes_goal    = count_goal;
+    assign nn_node_count = nn_tree ? count_goal : count_start;
+    assign nn_occupied   = nn_tree ? occupied_goal : occupied_start;
+    assign searching     = (state == S_SEARCH_WAIT);
+    assign stepping      = (state == S_STEP_WAIT);
+
+    // CONFIGURATION WRITES THROUGH PORT 2
+    assign rf_we    = (state == S_CFG_WRITE);
+    assign rf_waddr = write_base + {3'd0, write_joint};
+    assign rf_wdata = cfg_stage[16*write_joint +: 16];
+
+    // BUCKET OF Q
+    wire [7:0]   q_bucket     = {q_config[15:13], q_config[31:29], q_config[47:46]};
+    wire [255:0] access_occ   = access_tree ? occupied_goal : occupied_start;
+    wire [9:0]   access_count = access_tree ? count_goal : count_start;
+
+    // NODE READ DATA
+    wire [127:0] access_node_word = node_rdata[128*{access_tree, access_index[0]} +: 128];
+    wire [127:0] goal_node_word   = node_rdata[128*{1'b1, index_walk[0]} +: 128];
+    wire [127:0] start_node_word  = node_rdata[128*{1'b0, index_walk[0]} +: 128];
+    wire [63:0]  access_hash_word = access_tree ? hash_rdata[127:64] : hash_rdata[63:0];
+
+    // BUCKET MERGE
+    wire [2:0] merge_count   = access_hash_word[56:54];
+    wire [2:0] merge_pointer = access_hash_word[59:57];
+    wire       merge_full    = (merge_count >= 3'd6);
+    wire [2:0] merge_slot    = merge_full ? merge_pointer : merge_count;
+
+    reg  [63:0] merged_word;
+    integer     slot;
+
+    always @(*) begin
+        merged_word = {4'd0, access_hash_word[59:0]};
+        for (slot = 0; slot < 6; slot = slot + 1) begin
+            if (merge_slot == slot)
+                merged_word[9*slot +: 9] = new_index;
+        end
+        if (merge_full)
+            merged_word[59:57] = (merge_pointer == 3'd5) ? 3'd0 : merge_pointer + 3'd1;
+        else
+            merged_word[56:54] = merge_count + 3'd1;
+    end
+
+    // STACK PACKING
+    reg [53:0] stack_word_next;
+
+    always @(*) begin
+        stack_word_next = stack_word;
+        for (slot = 0; slot < 6; slot = slot + 1) begin
+            if (stack_fill == slot)
+                stack_word_next[9*slot +: 9] = index_walk;
+        end
+    end
+
+    wire [8:0]   pop_index          = pop_word[9*pop_slot +: 9];
+    wire [127:0] goal_node_word_pop = node_rdata[128*{1'b1, pop_index[0]} +: 128];
+
+    // MACRO PORTS
+    always @(*) begin
+        node_ce    = 4'd0;
+        node_we    = 4'd0;
+        node_addr  = 32'd0;
+        node_wdata = {2{7'd0, insert_parent, q_config}};
+        hash_ce    = 2'd0;
+        hash_we    = 2'd0;
+        hash_addr  = 16'd0;
+        hash_wdata = merged_word;
+
+        case (state)
+            S_SEARCH_WAIT: begin
+                node_ce[2*nn_tree +: 2]    = nn_node_ce;
+                node_addr[16*nn_tree +: 16] = nn_node_addr;
+                hash_ce[nn_tree]            = nn_hash_ce;
+                hash_addr[8*nn_tree +: 8]   = nn_hash_addr;
+            end
+
+            S_ROOT_WRITE: begin
+                node_ce    = 4'b0101;
+                node_we    = 4'b0101;
+                node_wdata = {16'd0, goal_cfg, 16'd0, start_cfg};
+            end
+
+            S_ROOT_HASH: begin
+                hash_ce    = 2'b11;
+                hash_we    = 2'b11;
+                hash_addr  = {goal_cfg[15:13], goal_cfg[31:29], goal_cfg[47:46],
+                              start_cfg[15:13], start_cfg[31:29], start_cfg[47:46]};
+                hash_wdata = {7'd0, 3'd1, 54'd0};
+            end
+
+            S_NODE_READ: begin
+                node_ce[{access_tree, access_index[0]}]          = 1'b1;
+                node_addr[8*{access_tree, access_index[0]} +: 8] = access_index[8:1];
+            end
+
+            S_INSERT: begin
+                node_ce[{access_tree, access_count[0]}]          = 1'b1;
+                node_we[{access_tree, access_count[0]}]          = 1'b1;
+                node_addr[8*{access_tree, access_count[0]} +: 8] = access_count[8:1];
+                hash_ce[access_tree]                             = 1'b1;
+                hash_we[access_tree]                             = !access_occ[q_bucket];
+                hash_addr[8*access_tree +: 8]                    = q_bucket;
+                hash_wdata = {7'd0, 3'd1, 45'd0, access_count[8:0]};
+            end
+
+            S_INSERT_MERGE: begin
+                hash_ce[access_tree]           = 1'b1;
+                hash_we[access_tree]           = 1'b1;
+                hash_addr[8*access_tree +: 8]  = insert_bucket;
+                hash_wdata                     = merged_word;
+            end
+
+            S_GOAL_READ: begin
+                node_ce[{1'b1, index_walk[0]}]          = 1'b1;
+                node_addr[8*{1'b1, index_walk[0]} +: 8] = index_walk[8:1];
+            end
+
+            S_GOAL_PUSH: begin
+                if (stack_fill == 3'd5 || index_walk == 9'd0) begin
+                    hash_ce[1]       = 1'b1;
+                    hash_we[1]       = 1'b1;
+                    hash_addr[15:8]  = {1'b0, stack_pointer};
+                    hash_wdata       = {10'd0, stack_word_next};
+                end
+            end
+
+            S_POP_READ: begin
+                hash_ce[1]      = 1'b1;
+                hash_addr[15:8] = {1'b0, stack_pointer - 7'd1};
+            end
+
+            S_POP_NODE: begin
+                node_ce[{1'b1, pop_index[0]}]          = 1'b1;
+                node_addr[8*{1'b1, pop_index[0]} +: 8] = pop_index[8:1];
+            end
+
+            S_START_READ: begin
+                node_ce[{1'b0, index_walk[0]}]          = 1'b1;
+                node_addr[8*{1'b0, index_walk[0]} +: 8] = index_walk[8:1];
+            end
+
+            default: begin
+            end
+        endcase
+    end
+
+    // SEQUENCE
+    always @(posedge clk) begin
+        if (rst) begin
+            state           <= S_IDLE;
+            return_state    <= S_IDLE;
+            after_write     <= S_IDLE;
+            active_tree     <= 1'b0;
+            root_goal       <= 1'b0;
+            count_start     <= 10'd0;
+            count_goal      <= 10'd0;
+            occupied_start  <= 256'd0;
+            occupied_goal   <= 256'd0;
+            sampler_load    <= 1'b0;
+            sampler_request <= 1'b0;
+            nn_start        <= 1'b0;
+            nn_tree         <= 1'b0;
+            step_start      <= 1'b0;
+            step_copy       <= 1'b0;
+            fk_start        <= 1'b0;
+            check_start     <= 1'b0;
+            beat_valid      <= 1'b0;
+            query_end       <= 1'b0;
+            outcome         <= 3'd0;
+            path_length     <= 11'd0;
+            iterations      <= 17'd0;
+            pairs           <= 32'd0;
+            write_joint     <= 3'd0;
+            stack_fill      <= 3'd0;
+            stack_pointer   <= 7'd0;
+            stack_top       <= 1'b0;
+            valid           <= 1'b0;
+            check_hit_q     <= 1'b0;
+        end else begin
+            sampler_load    <= 1'b0;
+            sampler_request <= 1'b0;
+            nn_start        <= 1'b0;
+            step_start      <= 1'b0;
+            fk_start        <= 1'b0;
+            check_start     <= 1'b0;
+            beat_valid      <= 1'b0;
+            query_end       <= 1'b0;
+
+            case (state)
+                S_IDLE: begin
+                    if (query_start) begin
+                        state          <= S_ROOT_WRITE;
+                        active_tree    <= 1'b0;
+                        root_goal      <= 1'b0;
+                        count_start    <= 10'd0;
+                        count_goal     <= 10'd0;
+                        occupied_start <= 256'd0;
+                        occupied_goal  <= 256'd0;
+                        outcome        <= 3'd0;
+                        path_length    <= 11'd0;
+                        iterations     <= 17'd0;
+                        pairs          <= 32'd0;
+                        sampler_load   <= 1'b1;
+                    end
+                end
+
+                // ROOTS
+                S_ROOT_WRITE: begin
+                    count_start <= 10'd1;
+                    count_goal  <= 10'd1;
+                    state       <= S_ROOT_LOAD;
+                end
+
+                S_ROOT_LOAD: begin
+                    cfg_stage   <= root_goal ? goal_cfg : start_cfg;
+                    write_base  <= BASE_M;
+                    write_joint <= 3'd0;
+                    after_write <= S_ROOT_STEP;
+                    state       <= S_CFG_WRITE;
+                end
+
+                S_ROOT_STEP: begin
+                    step_start   <= 1'b1;
+                    step_copy    <= 1'b1;
+                    return_state <= S_VALIDATE;
+                    after_write  <= S_ROOT_CHECKED;
+                    state        <= S_STEP_WAIT;
+                end
+
+                S_ROOT_CHECKED: begin
+                    if (!valid) begin
+                        outcome <= OUT_INVALID;
+                        state   <= S_END;
+                    end else if (!root_goal) begin
+                        root_goal <= 1'b1;
+                        state     <= S_ROOT_LOAD;
+                    end else begin
+                        state <= S_ROOT_HASH;
+                    end
+                end
+
+                S_ROOT_HASH: begin
+                    occupied_start[{start_cfg[15:13], start_cfg[31:29], start_cfg[47:46]}] <= 1'b1;
+                    occupied_goal[{goal_cfg[15:13], goal_cfg[31:29], goal_cfg[47:46]}]     <= 1'b1;
+                    state <= S_ITER;
+                end
+
+                // EXTEND
+                S_ITER: begin
+                    iterations      <= iterations + 17'd1;
+                    sampler_request <= 1'b1;
+                    state           <= S_SAMPLE_WAIT;
+                end
+
+                S_SAMPLE_WAIT: begin
+                    if (sampler_done) begin
+                        write_base  <= BASE_T;
+                        write_joint <= 3'd0;
+                        after_write <= S_EXT_SEARCH;
+                        if (sampler_biased) begin
+                            access_tree  <= !active_tree;
+                            access_index <= 9'd0;
+                            return_state <= S_CFG_WRITE;
+                            state        <= S_NODE_READ;
+                        end else begin
+                            cfg_stage <= sample;
+                            state     <= S_CFG_WRITE;
+                        end
+                    end
+                end
+
+                S_EXT_SEARCH: begin
+                    nn_start     <= 1'b1;
+                    nn_tree      <= active_tree;
+                    return_state <= S_EXT_NEAREST;
+                    state        <= S_SEARCH_WAIT;
+                end
+
+                S_EXT_NEAREST: begin
+                    index_n      <= nn_nearest;
+                    access_tree  <= active_tree;
+                    access_index <= nn_nearest;
+                    write_base   <= BASE_M;
+                    write_joint  <= 3'd0;
+                    after_write  <= S_EXT_STEP;
+                    return_state <= S_CFG_WRITE;
+                    state        <= S_NODE_READ;
+                end
+
+                S_EXT_STEP: begin
+                    step_start   <= 1'b1;
+                    step_copy    <= 1'b0;
+                    return_state <= S_EXT_STEPPED;
+                    state        <= S_STEP_WAIT;
+                end
+
+                S_EXT_STEPPED: begin
+                    if (step_zero) begin
+                        state <= S_ITER_END;
+                    end else begin
+                        after_write <= S_EXT_VALID;
+                        state       <= S_VALIDATE;
+                    end
+                end
+
+                S_EXT_VALID: begin
+                    if (!valid) begin
+                        state <= S_ITER_END;
+                    end else begin
+                        access_tree   <= active_tree;
+                        insert_parent <= index_n;
+                        return_state  <= S_EXT_INSERTED;
+                        state         <= S_INSERT;
+                    end
+                end
+
+                S_EXT_INSERTED: begin
+                    index_qa <= new_index;
+                    if ((active_tree ? count_goal : count_start) == 10'd512) begin
+                        outcome <= OUT_TREE_FULL;
+                        state   <= S_END;
+                    end else begin
+                        cfg_stage   <= q_config;
+                        write_base  <= BASE_T;
+                        write_joint <= 3'd0;
+                        after_write <= S_CONN_SEARCH;
+                        state       <= S_CFG_WRITE;
+                    end
+                end
+
+                // CONNECT
+                S_CONN_SEARCH: begin
+                    nn_start     <= 1'b1;
+                    nn_tree      <= !active_tree;
+                    return_state <= S_CONN_NEAREST;
+                    state        <= S_SEARCH_WAIT;
+                end
+
+                S_CONN_NEAREST: begin
+                    index_m      <= nn_nearest;
+                    access_tree  <= !active_tree;
+                    access_index <= nn_nearest;
+                    write_base   <= BASE_M;
+                    write_joint  <= 3'd0;
+                    after_write  <= S_CONN_STEP;
+                    return_state <= S_CFG_WRITE;
+                    state        <= S_NODE_READ;
+                end
+
+                S_CONN_STEP: begin
+                    step_start   <= 1'b1;
+                    step_copy    <= 1'b0;
+                    return_state <= S_CONN_STEPPED;
+                    state        <= S_STEP_WAIT;
+                end
+
+                S_CONN_STEPPED: begin
+                    if (step_reaches) begin
+                        state <= S_JOIN;
+                    end else begin
+                        after_write <= S_CONN_VALID;
+                        state       <= S_VALIDATE;
+                    end
+                end
+
+                S_CONN_VALID: begin
+                    if (!valid) begin
+                        state <= S_ITER_END;
+                    end else begin
+                        access_tree   <= !active_tree;
+                        insert_parent <= index_m;
+                        return_state  <= S_CONN_INSERTED;
+                        state         <= S_INSERT;
+                    end
+                end
+
+                S_CONN_INSERTED: begin
+                    index_m <= new_index;
+                    if ((active_tree ? count_start : count_goal) == 10'd512) begin
+                        outcome <= OUT_TREE_FULL;
+                        state   <= S_END;
+                    end else begin
+                        cfg_stage   <= q_config;
+                        write_base  <= BASE_M;
+                        write_joint <= 3'd0;
+                        after_write <= S_CONN_STEP;
+                        state       <= S_CFG_WRITE;
+                    end
+                end
+
+                S_ITER_END: begin
+                    if (iterations == {iter_limit == 16'd0, iter_limit}) begin
+                        outcome <= OUT_LIMIT;
+                        state   <= S_END;
+                    end else begin
+                        active_tree <= !active_tree;
+                        state       <= S_ITER;
+                    end
+                end
+
+                // PATH
+                S_JOIN: begin
+                    index_walk    <= active_tree ? index_qa : index_m;
+                    stack_word    <= 54'd0;
+                    stack_fill    <= 3'd0;
+                    stack_pointer <= 7'd0;
+                    state         <= S_GOAL_READ;
+                end
+
+                S_GOAL_READ: begin
+                    state <= S_GOAL_PUSH;
+                end
+
+                S_GOAL_PUSH: begin
+                    if (stack_fill == 3'd5 || index_walk == 9'd0) begin
+                        stack_word     <= 54'd0;
+                        stack_fill     <= 3'd0;
+                        stack_pointer  <= stack_pointer + 7'd1;
+                        stack_top_fill <= stack_fill;
+                    end else begin
+                        stack_word <= stack_word_next;
+                        stack_fill <= stack_fill + 3'd1;
+                    end
+                    if (index_walk == 9'd0) begin
+                        stack_top <= 1'b1;
+                        state     <= S_POP_READ;
+                    end else begin
+                        index_walk <= goal_node_word[120:112];
+                        state      <= S_GOAL_READ;
+                    end
+                end
+
+                S_POP_READ: begin
+                    stack_pointer <= stack_pointer - 7'd1;
+                    state         <= S_POP_WORD;
+                end
+
+                S_POP_WORD: begin
+                    pop_word  <= hash_rdata[117:64];
+                    pop_slot  <= stack_top ? stack_top_fill : 3'd5;
+                    stack_top <= 1'b0;
+                    state     <= S_POP_NODE;
+                end
+
+                S_POP_NODE: begin
+                    state <= S_POP_CAPTURE;
+                end
+
+                S_POP_CAPTURE: begin
+                    beat_stage <= goal_node_word_pop[111:0];
+                    beat_last  <= 1'b0;
+                    state      <= S_POP_BEAT;
+                end
+
+                S_POP_BEAT: begin
+                    if (beat_space) begin
+                        beat_valid  <= 1'b1;
+                        beat_data   <= {1'b0, path_length == 11'd0, 14'd0, beat_stage};
+                        path_length <= path_length + 11'd1;
+                        if (pop_slot != 3'd0) begin
+                            pop_slot <= pop_slot - 3'd1;
+                            state    <= S_POP_NODE;
+                        end else if (stack_pointer != 7'd0) begin
+                            state <= S_POP_READ;
+                        end else begin
+                            index_walk <= active_tree ? index_m : index_qa;
+                            state      <= S_START_READ;
+                        end
+                    end
+                end
+
+                S_START_READ: begin
+                    state <= S_START_CAPTURE;
+                end
+
+                S_START_CAPTURE: begin
+                    beat_stage <= start_node_word[111:0];
+                    beat_last  <= (index_walk == 9'd0);
+                    index_walk <= start_node_word[120:112];
+                    state      <= S_START_BEAT;
+                end
+
+                S_START_BEAT: begin
+                    if (beat_space) begin
+                        beat_valid  <= 1'b1;
+                        beat_data   <= {beat_last, path_length == 11'd0, 14'd0, beat_stage};
+                        path_length <= path_length + 11'd1;
+                        state       <= beat_last ? S_DRAIN : S_START_READ;
+                    end
+                end
+
+                S_DRAIN: begin
+                    if (path_empty && !beat_valid) begin
+                        outcome <= OUT_PATH;
+                        state   <= S_END;
+                    end
+                end
+
+                S_END: begin
+                    query_end <= 1'b1;
+                    state     <= S_IDLE;
+                end
+
+                // SUBROUTINE: WRITE cfg_stage TO THE REGISTER FILE
+                S_CFG_WRITE: begin
+                    if (write_joint == 3'd6) begin
+                        write_joint <= 3'd0;
+                        state       <= after_write;
+                    end else begin
+                        write_joint <= write_joint + 3'd1;
+                    end
+                end
+
+                // SUBROUTINE: READ ONE NODE INTO cfg_stage
+                S_NODE_READ: begin
+                    state <= S_NODE_CAPTURE;
+                end
+
+                S_NODE_CAPTURE: begin
+                    cfg_stage    <= access_node_word[111:0];
+                    parent_stage <= access_node_word[120:112];
+                    state        <= return_state;
+                end
+
+                // SUBROUTINE: SEARCH
+                S_SEARCH_WAIT: begin
+                    if (nn_done)
+                        state <= return_state;
+                end
+
+                // SUBROUTINE: STEP
+                S_STEP_WAIT: begin
+                    if (step_done)
+                        state <= return_state;
+                end
+
+                // SUBROUTINE: VALIDATE Q, THEN GO TO after_write
+                S_VALIDATE: begin
+                    if (!step_in_limits) begin
+                        valid <= 1'b0;
+                        state <= after_write;
+                    end else if (obs_count == 8'd0) begin
+                        valid <= 1'b1;
+                        state <= after_write;
+                    end else begin
+                        fk_start    <= 1'b1;
+                        check_start <= 1'b1;
+                        state       <= S_CHECK_WAIT;
+                    end
+                end
+
+                S_CHECK_WAIT: begin
+                    if (check_done) begin
+                        check_hit_q <= check_hit;
+                        pairs       <= pairs + {20'd0, check_pairs};
+                        state       <= S_FK_WAIT;
+                    end
+                end
+
+                S_FK_WAIT: begin
+                    if (!fk_busy && !fk_start) begin
+                        valid <= !check_hit_q;
+                        state <= after_write;
+                    end
+                end
+
+                // SUBROUTINE: INSERT Q INTO TREE access_tree WITH PARENT insert_parent
+                S_INSERT: begin
+                    new_index     <= access_count[8:0];
+                    insert_bucket <= q_bucket;
+                    insert_fresh  <= !access_occ[q_bucket];
+                    state         <= access_occ[q_bucket] ? S_INSERT_MERGE : S_INSERT_DONE;
+                end
+
+                S_INSERT_MERGE: begin
+                    state <= S_INSERT_DONE;
+                end
+
+                S_INSERT_DONE: begin
+                    if (access_tree) begin
+                        occupied_goal[insert_bucket] <= 1'b1;
+                        count_goal                   <= count_goal + 10'd1;
+                    end else begin
+                        occupied_start[insert_bucket] <= 1'b1;
+                        count_start                   <= count_start + 10'd1;
+                    end
+                    state <= return_state;
+                end
+
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
