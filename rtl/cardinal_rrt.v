@@ -372,6 +372,7 @@ module cardinal_rrt #(
     ) u_check (
         .clk        (clk_core),
         .rst        (rst_core),
+        .scan_enable (scan_enable),
         .start      (check_start),
         .obs_count  (obs_count),
         .sphere_r   (sphere_r),

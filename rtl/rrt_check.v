@@ -4,6 +4,7 @@ module rrt_check #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_enable,
     input  wire         start,          // pulse; kinematics starts in the same cycle
     input  wire [7:0]   obs_count,      // 1..128 while a check runs
     input  wire [255:0] sphere_r,
@@ -43,6 +44,16 @@ module rrt_check #(
     reg [11:0]  issued;
     reg         switch_pending;
 
+    // LANE CLOCK
+    wire lane_clk;
+
+    rrt_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (running | start),
+        .scan_enable (scan_enable),
+        .gclk        (lane_clk)
+    );
+
     // SPHERE REGISTERS
     reg [16*WORDS-1:0] next_centre;
     reg [16*LANES-1:0] next_radius;
@@ -73,7 +84,7 @@ module rrt_check #(
 
     integer stage;
 
-    always @(posedge clk) begin
+    always @(posedge lane_clk) begin
         tag_pairs[0] <= issued + LANES;
         for (stage = 1; stage < DEPTH; stage = stage + 1) begin
             tag_pairs[stage] <= tag_pairs[stage - 1];
@@ -94,7 +105,7 @@ module rrt_check #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             rrt_collision_lane u_lane (
-                .clk      (clk),
+                .clk      (lane_clk),
                 .sphere_x (active_centre[48*lane +: 16]),
                 .sphere_y (active_centre[48*lane + 16 +: 16]),
                 .sphere_z (active_centre[48*lane + 32 +: 16]),
@@ -110,7 +121,7 @@ module rrt_check #(
     // SPHERE CAPTURE
     integer word;
 
-    always @(posedge clk) begin
+    always @(posedge lane_clk) begin
         if (load_capture) begin
             for (word = 0; word < WORDS; word = word + 1) begin
                 if (word == 2 * capture_step)

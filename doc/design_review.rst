@@ -1,0 +1,180 @@
+Cardinal-RRT design review
+==========================
+
+The plan was reviewed against the requirements before design work began, and
+again once the specification was written. Each finding below is a concrete
+case that breaks the plan, with the fix now in the specification and the
+testbench run or flow run that covers it. Bench runs are named by their
+plusarg (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Query n joins and raises ``done_irq``, and query n+1 starts at once.
+       It clears the hash tables and writes new roots while n's goal segment
+       is still on the stack in the goal hash macro and ``path_ready`` is low,
+       so the remaining beats carry foreign nodes, and software can read
+       n+1's status as n's.
+     - A query owns the engine from its goal beat to its last path beat.
+       ``done_irq`` rises after the last beat, and ``task_ready`` stays low
+       while a query or path runs and while DONE is set.
+     - ``backpressure``: back-to-back tasks with ``path_ready`` held low
+   * - R2
+     - high
+     - A core reset between a task's two beats makes the scene block's goal
+       beat look like a start, so every later query pairs goal(n) with
+       start(n+1). A core reset in mid-path cuts a path that the receiver
+       joins to the next one.
+     - Bit 112 marks the goal beat. A goal beat with no start held is
+       dropped and counted. Path beats carry first and last flags.
+     - ``reset_task``: core reset between the beats and in mid-path
+   * - R3
+     - high
+     - A core reset alone returns the constants to their defaults and empties
+       the obstacle list, yet ``task_ready`` rises in the first cycle after
+       the reset and a task runs against an empty scene.
+     - CONTROL.RUN is cleared by the core reset and ``task_ready`` is low
+       while it is clear.
+     - ``reset_task``: a task offered in the first cycle after a core reset
+   * - R4
+     - high
+     - Checks stopped early by a hit hide overhead in a cycles-per-check
+       figure, and a 256-cycle hash clear uses the margin of a short query.
+     - ``validate_cycles`` counts busy cycles per 1,024 pairs tested, from a
+       status counter. Hash tables are emptied in one cycle through the
+       occupied vectors.
+     - ``workload``: prints the figure, held to 1088 / lanes
+   * - R5
+     - high
+     - With limits of +/-170 degrees and a step of 40 degrees, a step from
+       +165 toward -165 wraps by +30 degrees and lands inside the limits, so
+       the arm is moved through its joint stop.
+     - Steps are computed from the lower limit, so they never cross the arc
+       outside the limits.
+     - ``limits``: samples across the gap and steps at each limit
+   * - R6
+     - medium
+     - A synchronous reset does not reach flops behind a clock gate whose
+       enable is low during reset.
+     - Control flops reset synchronously, datapath flops have none, and each
+       gate whose group holds a reset flop has the reset in its enable.
+     - Gate-level runs from random and all-ones starts; the four-state
+       simulation after a reset of minimum length
+   * - R7
+     - medium
+     - A young tree fills a few of the 256 buckets, so most samples find an
+       empty bucket and neighbourhood, and a fallback to the newest node turns
+       the tree into a random walk.
+     - An empty bucket falls back to the occupied face neighbours and then to
+       a whole-tree scan, which gives the exact nearest.
+     - ``search``: queries that need the scan, checked beat for beat
+   * - R8
+     - low
+     - With one draw count for both trees and an even N, only one tree ever
+       gets the biased sample.
+     - Each tree counts its own samples.
+     - ``bias``: N = 2 and N = 3
+   * - R9
+     - low
+     - At three lanes a check takes six passes (384 cycles) against a target
+       of 363.
+     - Lanes are 1, 2 or 4, and the throughput target is 1088 / lanes.
+     - Trial synthesis record in runs/
+   * - R10
+     - medium
+     - Supply wiring was allowed up to M9, which the top's mesh owns.
+     - The top supply layer is M7.
+     - Sign-off routing and grid checks
+   * - W1
+     - watch
+     - Macro input hold at FF with the macros' clock about 40 ps early there,
+       against a 50 ps hold requirement.
+     - Measure on the first placed and clocked run, and adjust the macro
+       branch before adding buffers.
+     - Clock-tree run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R11
+     - high
+     - An obstacle overlaps the arm at the goal but not one step away from
+       it. The goal becomes a root without a check, the start tree connects
+       to the goal tree's first node, and a path starting in collision is
+       reported as found. A start or goal outside the limits passes the same
+       way.
+     - Both roots are validated (limits, then collision) before the first
+       iteration. A failure ends the query with INVALID_ENDPOINT, no path
+       and ``done_irq``.
+     - ``protect``: goal inside an obstacle
+   * - R12
+     - high
+     - A core reset lands after the core has performed a CONTROL.RUN write
+       but before ``reg_ack`` reaches the master. The master keeps
+       ``reg_req`` high, and the idle core sees the level and performs the
+       write again, so the engine runs against an empty scene.
+     - The port side cancels a request pending across a core reset and
+       acknowledges it without effect afterwards. The core side takes a new
+       request only after it has seen the request level low.
+     - ``resets``: RUN write with a core reset before the acknowledge
+   * - R13
+     - high
+     - OBS_CLEAR written during a query empties the list, so every later
+       check passes. Writes to limits or constants mix two models in one
+       tree.
+     - Guarded registers ignore writes while a query runs and set
+       STATUS.REJECTED.
+     - ``protect``: guarded writes during a query
+   * - R14
+     - high
+     - The scene block is reset after a start beat and sends start B and
+       goal B. Taking start B as the goal, or dropping it, plans a path from
+       the stale start.
+     - A start beat always replaces the held start, and only a goal beat
+       completes a task.
+     - ``reset_task`` and ``protect``: a start beat sent twice
+   * - R15
+     - medium
+     - The next extend's search is not overlapped with the current check, and
+       a whole-tree scan that reads one node a cycle averages 90 cycles per
+       extend, so a validation takes more than 544 cycles.
+     - Nodes are interleaved over the two node macros by index bit 0, so a
+       scan reads two nodes a cycle. The search, step and check still run one
+       after another: the overlap is not built, and the figure is open.
+     - ``workload``: the measured figure, listed as open
+   * - R16
+     - medium
+     - A full bucket keeps its first six nodes, so a new node in it is never
+       found and later samples there repeat the same extension.
+     - A full bucket replaces its oldest slot through a replacement pointer
+       kept in the bucket word.
+     - ``search``: a bucket that fills; model self-test
+
+Not changed
+-----------
+
+* The IR-drop limit stays 2% of the supply. The requirement gives it as the
+  block's own share, and the top's mesh drop is budgeted by the SoC.
+* The locked cell count stays a ceiling of 100,000 on synthesis, because
+  synthesis settings alone move the count by half. The planned size of about
+  50,000 placed cells is tracked in runs/.

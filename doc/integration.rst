@@ -1,0 +1,96 @@
+Cardinal-RRT integration notes
+==============================
+
+Cardinal-RRT is delivered as a flat hard macro (``cardinal_rrt``) for the arm
+controller SoC, which places four copies. These notes give what the top level
+must provide and what it gets. Ports and registers are specified in the
+interface notes (*Cardinal-RRT interface*), and the design in the
+specification (*Cardinal-RRT specification*).
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database into
+``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``cardinal_rrt.gds``
+   * - abstract
+     - ``cardinal_rrt.lef``
+   * - timing models, slow and fast
+     - ``cardinal_rrt_ss.lib``, ``cardinal_rrt_ff.lib``
+   * - sign-off netlist
+     - ``cardinal_rrt.v``
+   * - parasitics
+     - ``cardinal_rrt.spef``
+   * - constraints, by mode
+     - ``cardinal_rrt_func.sdc``, ``cardinal_rrt_shift.sdc``
+
+The SRAM macros have typical views only, so every timing figure that passes
+through them is an estimate, derated by 10% in our constraints.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1,066 MHz (938 ps), the SoC's LPDDR5X-8533 rate divided
+by eight, so path beats reach the trajectory buffer without a crossing.
+``clk_reg`` runs at 250 MHz and is asynchronous to it. Both resets are
+asynchronous at the pins and are synchronized inside. The top must hold
+``rst_core_n`` low for at least 16 ``clk_core`` cycles and 3 ``clk_reg``
+cycles, whichever is longer, and ``rst_reg_n`` for at least 3 ``clk_reg``
+cycles, with both clocks running.
+
+Port timing
+-----------
+
+The block's port budgets are counted from the mean clock arrival at its
+registers, with a BUFx4 driver and 5 fF of load on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``task_*``, ``obs_*``
+     - ``clk_core``
+     - 420 ps in and out (the scene block is adjacent)
+   * - ``path_*``
+     - ``clk_core``
+     - 515 ps in and out (the trajectory generator is across the die)
+   * - ``done_irq``
+     - ``clk_core``
+     - 470 ps
+   * - ``reg_*``
+     - ``clk_reg``
+     - 1.8 ns in and out
+   * - every port in ``shift``
+     - both at 5.0 ns
+     - 2.0 ns
+
+Power
+-----
+
+The block's supply pins are M7 straps. M8 and M9 are left empty for the top's
+mesh, which must land on the M7 straps. Our static IR-drop analysis feeds the
+grid at the assumed crossings of the top's M8 straps with the block's M7
+straps, and holds the drop to 2% of the supply, the block's own share.
+
+Keep-out
+--------
+
+A 20 x 20 um area at the block's north-east corner holds no cells and no M1 to
+M5 wiring, for the top's thermal sensor and process monitor.
+
+Software
+--------
+
+Software loads the joint limits, link constants, step size, seed and goal-bias
+count, and the obstacle list, then sets CONTROL.RUN and sends tasks. A core
+reset clears CONTROL.RUN and empties the obstacle list, so software must
+reload the scene after it.
