@@ -28,24 +28,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cardinal_rrt_tb",
-    "files": ["tb/cardinal_rrt_tb.sv"],
+    "files": [
+      "tb/cardinal_rrt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset_task",
+      "+test=limits",
+      "+test=search",
+      "+test=bias",
+      "+test=resets",
+      "+test=capacity",
+      "+test=protect"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rrt_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/cardinal_rrt_func.sdc"]},
-  "goal": {"figure": "bench_validate_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/cardinal_rrt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_validate_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -307,8 +307,8 @@ set, and the write sets STATUS.REJECTED instead.
 OUTCOME codes: 0 none, 1 PATH_FOUND, 2 TREE_FULL, 3 ITER_LIMIT,
 4 INVALID_ENDPOINT. STATUS.BUSY is set from the cycle after a goal beat
 begins a query until the query ends, and STATUS.DONE mirrors ``done_irq``.
-ITERATIONS, NODES, PAIRS and PATH_LENGTH are cleared when a query begins and
-hold their final values after it ends. The reset values of the limits and
+OUTCOME, ITERATIONS, NODES, PAIRS and PATH_LENGTH are cleared when a query
+begins and hold their final values after it ends. Reserved bits read 0. The reset values of the limits and
 twists accept every angle as inside the limits and give zero twist. Because
 steps are measured from the lower limit, a joint with the reset limits never
 steps across 180 degrees (0x7FFF to 0x8000), so software sets real limits
@@ -332,7 +332,9 @@ Resets
        dropped. ``task_ready``, ``obs_ready``, ``path_valid``, ``done_irq``
        and ``reg_ack`` are low while the core is in reset. A register access
        pending on the port side is acknowledged without effect once the core
-       is out of reset (read data 0).
+       is out of reset (read data 0), and so is an access raised before the
+       port side has seen the core leave reset, which takes three ``clk_reg``
+       cycles.
    * - ``rst_reg_n`` alone
      - The port side returns to idle and ``reg_ack`` falls. The core side
        sees the request fall and returns its acknowledge to idle. A write the

@@ -280,7 +280,7 @@ presented, the 48-to-1 multiplexer and the bypass from the three write ports
 drive the port's bus, and the consumer's operand flop captures it at the end
 of that cycle. A write lands at the end of its cycle. Every entry has its own
 clock gate, enabled by any write to it. Two writes to one entry in one cycle
-are a sequencer fault, caught by an assertion in the bench.
+are a sequencer fault, caught by an assertion in ``rrt_regfile`` that is active in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ are a sequencer fault, caught by an assertion in the bench.
      - sequencer: samples, node loads, step results
 
 The sequencer runs one unit at a time on the shared ports, so no two users
-drive a port in one cycle, and the bench asserts it.
+drive a port in one cycle.
 
 Kinematics unit
 ~~~~~~~~~~~~~~~
@@ -439,7 +439,7 @@ and be seen by the other side's handshake logic where the specification says
 so.
 
 * ``rst_core_n`` must be low for at least 16 ``clk_core`` cycles and at least
-  3 ``clk_reg`` cycles, whichever is longer (12 ns at the nominal clocks). The
+  3 ``clk_reg`` cycles, whichever is longer (15.0 ns at the nominal clocks). The
   three port cycles let the port side's synchronizer of the core reset capture
   it, so that a request pending across the reset is cancelled (see the
   interface notes).

@@ -256,6 +256,7 @@ module cardinal_rrt #(
     // STEP
     wire         step_start;
     wire         step_copy;
+    wire [5:0]   step_node_base;
     wire [11:0]  step_raddr;
     wire         step_we;
     wire [5:0]   step_waddr;
@@ -271,6 +272,7 @@ module cardinal_rrt #(
         .rst         (rst_core),
         .start       (step_start),
         .copy        (step_copy),
+        .node_base   (step_node_base),
         .step_size   (step_size),
         .limit_lower (limit_lower),
         .limit_upper (limit_upper),
@@ -431,6 +433,7 @@ module cardinal_rrt #(
         .nn_node_addr    (nn_node_addr),
         .step_start      (step_start),
         .step_copy       (step_copy),
+        .step_node_base  (step_node_base),
         .step_done       (step_done),
         .step_zero       (step_zero),
         .step_reaches    (step_reaches),

@@ -33,6 +33,7 @@ module rrt_sequencer (
     // step
     output reg           step_start,
     output reg           step_copy,
+    output reg  [5:0]    step_node_base,
     input  wire          step_done,
     input  wire          step_zero,
     input  wire          step_reaches,
@@ -92,6 +93,7 @@ module rrt_sequencer (
     // REGISTER-FILE BASES
     localparam [5:0] BASE_T = 6'd0;
     localparam [5:0] BASE_M = 6'd7;
+    localparam [5:0] BASE_Q = 6'd14;
 
     // STATES
     localparam [5:0] S_IDLE           = 6'd0;
@@ -181,7 +183,7 @@ module rrt_sequencer (
     reg  [111:0] beat_stage;
     reg          beat_last;
 
-    assign busy          = (state != S_IDLE) || query_start;
+    assign busy          = (state != S_IDLE) || query_start || query_end;
     assign sampler_tree  = active_tree;
     assign nodes_start   = count_start;
     assign nodes_goal    = count_goal;
@@ -348,6 +350,7 @@ module rrt_sequencer (
             nn_tree         <= 1'b0;
             step_start      <= 1'b0;
             step_copy       <= 1'b0;
+            step_node_base  <= BASE_M;
             fk_start        <= 1'b0;
             check_start     <= 1'b0;
             beat_valid      <= 1'b0;
@@ -406,8 +409,9 @@ module rrt_sequencer (
                 end
 
                 S_ROOT_STEP: begin
-                    step_start   <= 1'b1;
-                    step_copy    <= 1'b1;
+                    step_start     <= 1'b1;
+                    step_copy      <= 1'b1;
+                    step_node_base <= BASE_M;
                     return_state <= S_VALIDATE;
                     after_write  <= S_ROOT_CHECKED;
                     state        <= S_STEP_WAIT;
@@ -474,8 +478,9 @@ module rrt_sequencer (
                 end
 
                 S_EXT_STEP: begin
-                    step_start   <= 1'b1;
-                    step_copy    <= 1'b0;
+                    step_start     <= 1'b1;
+                    step_copy      <= 1'b0;
+                    step_node_base <= BASE_M;
                     return_state <= S_EXT_STEPPED;
                     state        <= S_STEP_WAIT;
                 end
@@ -523,7 +528,8 @@ module rrt_sequencer (
                 end
 
                 S_CONN_NEAREST: begin
-                    index_m      <= nn_nearest;
+                    index_m        <= nn_nearest;
+                    step_node_base <= BASE_M;
                     access_tree  <= !active_tree;
                     access_index <= nn_nearest;
                     write_base   <= BASE_M;
@@ -566,11 +572,8 @@ module rrt_sequencer (
                         outcome <= OUT_TREE_FULL;
                         state   <= S_END;
                     end else begin
-                        cfg_stage   <= q_config;
-                        write_base  <= BASE_M;
-                        write_joint <= 3'd0;
-                        after_write <= S_CONN_STEP;
-                        state       <= S_CFG_WRITE;
+                        step_node_base <= BASE_Q;
+                        state          <= S_CONN_STEP;
                     end
                 end
 

@@ -4,6 +4,7 @@ module rrt_step (
     input  wire         rst,
     input  wire         start,          // pulse
     input  wire         copy,           // Q = M, for the limit check of a root
+    input  wire [5:0]   node_base,      // M at entries 7..13, or the last Q at 14..20
     input  wire [15:0]  step_size,
     input  wire [111:0] limit_lower,
     input  wire [111:0] limit_upper,
@@ -27,7 +28,7 @@ module rrt_step (
     wire [2:0] read_index = start ? 3'd0 : read_joint;
 
     assign rf_raddr[5:0]  = {3'd0, read_index};
-    assign rf_raddr[11:6] = 6'd7 + {3'd0, read_index};
+    assign rf_raddr[11:6] = node_base + {3'd0, read_index};
 
     // PIPELINE VALIDS
     reg        a_valid;

@@ -1,0 +1,1327 @@
+#!/usr/bin/env python3
+# Writes tests/cases/<run>.hex, one command stream per bench run, read by
+# tb/cardinal_rrt_tb.sv with $readmemh. Every line is one 160-bit command:
+#   bits 159:152 opcode, 151:128 argument, 127:0 data
+# The opcodes are listed under STREAM below with their argument and data.
+# Queued commands (TASK, OBS, QUERY, PATH) return at once and the port
+# drivers work through their queues; every other command blocks the stream.
+# Register accesses are issued on clk_reg, everything else counts clk_core.
+
+import glob
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import rrt_model as model  # noqa: E402
+
+CASES = os.path.join(HERE, "cases")
+
+# STREAM
+
+OP_END = 0x00          # check that every queue is empty, print the result
+OP_HEADER = 0x01       # arg clk_reg phase (ps); data 31:0 watchdog (core cycles), 32 start without reset
+OP_NOTE = 0x02         # data 16 ASCII characters, first in 127:120; arg 1 ends the line
+OP_WRITE = 0x03        # arg 11:0 address, 12 must see a query in progress; data 31:0 value
+OP_READ = 0x04         # arg as WRITE; data 31:0 expected, 63:32 mask
+OP_READ_EITHER = 0x05  # arg address; data 31:0 first, 63:32 second accepted value, 95:64 mask
+OP_TASK = 0x06         # arg repeat count (0 is 1); data task beat
+OP_OBS = 0x07          # arg 0 plain, 1 offered only in the cycle a goal beat is taken; data 63:0 beat
+OP_QUERY = 0x08        # arg outcome; data 10:0 path length; the next query to begin
+OP_PATH = 0x09         # data expected path beat
+OP_WAIT_DONE = 0x0A    # arg timeout (core cycles); wait for the next rise of done_irq
+OP_WAIT_TASKS = 0x0B   # arg timeout; wait until every queued task beat is taken
+OP_WAIT_OBS = 0x0C     # arg timeout; wait until every queued obstacle beat is taken
+OP_WAIT_BEATS = 0x0D   # arg beat count; data 31:0 timeout; wait for beats of the open query
+OP_WAIT_BEGIN = 0x0E   # arg query count; data 31:0 timeout; wait until that many queries began
+OP_CYCLES = 0x0F       # arg core cycles to wait
+OP_PATH_READY = 0x10   # arg 0 high, 1 random (data 15:0 percent high), 2 low,
+                       # 3 bursts (data 15:0 low cycles, 31:16 high cycles)
+OP_GAPS = 0x11         # arg 0 task, 1 obstacle, 2 register port; data 15:0 largest random gap
+OP_RESET = 0x12        # arg 1 core, 2 register port, 3 both; data 31:0 length (ps, 0 is the minimum)
+OP_ARM_RESET = 0x13    # as RESET, fired data 63:32 ps after the next register access raises reg_req
+OP_QUIET = 0x14        # arg 0 task_ready, 1 obs_ready, 2 path_valid, 3 done_irq as a mask;
+                       # data 31:0 core cycles during which the outputs must stay low
+OP_LIMIT = 0x15        # arg joint; data 15:0 lower, 31:16 upper, checked on every path beat
+OP_MEASURE = 0x16      # arg 1 counts the next queries towards validate_cycles, 0 stops
+OP_FIGURE = 0x17       # print FIGURE validate_cycles
+OP_RANDOM = 0x18       # arg core cycles of random port activity, before the first reset only
+
+# REGISTERS
+
+ID = 0x000
+CONTROL = 0x004
+STATUS = 0x008
+IRQ = 0x00C
+OBS_CLEAR = 0x010
+OBS_COUNT = 0x014
+STEP_SIZE = 0x018
+GOAL_BIAS = 0x01C
+ITER_LIMIT = 0x020
+SEED_LO = 0x024
+SEED_HI = 0x028
+ITERATIONS = 0x030
+NODES = 0x034
+PAIRS = 0x038
+DROPPED_BEATS = 0x03C
+
+ID_VALUE = 0x43525254
+BUSY = 1 << 4
+DONE = 1 << 5
+REJECTED = 1 << 6
+STATUS_MASK = 0x07FF0077
+ALL = 0xFFFFFFFF
+
+RESET_CORE, RESET_REG, RESET_BOTH = 1, 2, 3
+
+# Rough cost of the engine in core cycles, used only for timeouts and the
+# cycle budget of each run. A register access is about 30 ns.
+CYCLES_ACCESS = 34
+CYCLES_CHECK = 45
+CYCLES_SEARCH = 12
+
+
+# PSEUDO-RANDOM NUMBERS
+
+class Random:
+    """splitmix64, so that the cases do not depend on the Python version."""
+
+    def __init__(self, seed):
+        self.state = seed & model.MASK64
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & model.MASK64
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & model.MASK64
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & model.MASK64
+        return z ^ (z >> 31)
+
+    def below(self, n):
+        return self.next() % n
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+
+# ARM
+
+UNIT = 4096
+
+# Denavit-Hartenberg constants (a, d in metres, twist sign: +1 is +90 degrees)
+ARM = (
+    (0.0, 0.34, -1),
+    (0.0, 0.0, +1),
+    (0.10, 0.32, +1),
+    (-0.10, 0.0, -1),
+    (0.0, 0.38, +1),
+    (0.10, 0.0, +1),
+    (0.0, 0.20, 0),
+)
+LINK_RADII = (0.08, 0.08, 0.07, 0.07, 0.07, 0.07, 0.06, 0.06, 0.06, 0.06, 0.05, 0.05)
+TOOL_SPHERES = (((0.0, 0.0, -0.15), 0.05), ((0.0, 0.0, -0.06), 0.05),
+                ((0.04, 0.0, 0.0), 0.04), ((-0.04, 0.0, 0.0), 0.04))
+
+
+def metres(v):
+    return int(round(v * UNIT))
+
+
+def arm_scene():
+    scene = model.Scene()
+    for i, (a, d, twist) in enumerate(ARM):
+        scene.joint_a[i] = metres(a)
+        scene.joint_d[i] = metres(d)
+        scene.joint_cos[i] = 0 if twist else 0x4000
+        scene.joint_sin[i] = twist * 0x4000
+
+    # Two spheres on each link, along the segment back to the previous joint
+    # origin, which in the link frame is (-a, -d sin alpha, -d cos alpha).
+    spheres = []
+    for i in range(6):
+        a, d, twist = ARM[i]
+        back = (-a, -d * twist, 0.0 if twist else -d)
+        if abs(a) + abs(d) == 0.0:
+            points = ((0.0, 0.0, 0.06), (0.0, 0.0, -0.06))
+        else:
+            points = (tuple(0.3 * v for v in back), tuple(0.75 * v for v in back))
+        for k, point in enumerate(points):
+            spheres.append(tuple(metres(v) for v in point) + (metres(LINK_RADII[2 * i + k]),))
+    for point, radius in TOOL_SPHERES:
+        spheres.append(tuple(metres(v) for v in point) + (metres(radius),))
+    scene.sphere = spheres
+    return scene
+
+
+def scatter(rng, count, inner=0.35, outer=0.9, low=-0.2, high=1.3, radii=(0.05, 0.12)):
+    """Obstacle spheres in a ring around the base, clear of the base column."""
+    obstacles = []
+    while len(obstacles) < count:
+        x = rng.between(-UNIT, UNIT)
+        y = rng.between(-UNIT, UNIT)
+        reach = (x * x + y * y) ** 0.5 / UNIT
+        if reach < inner or reach > outer:
+            continue
+        z = rng.between(metres(low), metres(high))
+        radius = rng.between(metres(radii[0]), metres(radii[1]))
+        obstacles.append((x, y, z, radius))
+    return obstacles
+
+
+def random_config(rng, scene):
+    """A configuration inside the joint limits, uniform over each range."""
+    q = []
+    for j in range(7):
+        span = (scene.upper[j] - scene.lower[j]) & 0xFFFF
+        q.append((scene.lower[j] + rng.below(span + 1)) & 0xFFFF)
+    return tuple(q)
+
+
+def free_config(rng, scene):
+    while True:
+        q = random_config(rng, scene)
+        if model.validate(scene, q)[0]:
+            return q
+
+
+def copy_scene(scene, **changes):
+    other = model.Scene()
+    for name in ("lower", "upper", "joint_a", "joint_d", "joint_cos", "joint_sin", "sphere", "obstacles"):
+        setattr(other, name, list(getattr(scene, name)))
+    for name in ("step_size", "goal_bias", "iter_limit", "seed", "lanes"):
+        setattr(other, name, getattr(scene, name))
+    for name, value in changes.items():
+        setattr(other, name, list(value) if isinstance(value, (list, tuple)) and name != "seed" else value)
+    return other
+
+
+# TRACE ANALYSIS
+
+class Analysis:
+    """Counts what a query exercised, rebuilt from the model's trace."""
+
+    def __init__(self, scene, start, goal, result, trace):
+        self.result = result
+        self.checks = 0
+        self.full_checks = 0
+        self.hits = 0
+        self.limit_fails = 0
+        self.search = {"bucket": 0, "neighbour": 0, "scan": 0}
+        self.largest_scan = 0
+        self.scan_odd_trees = 0        # scans over an odd node count
+        self.scan_last = 0             # scans won by the newest node
+        self.scan_odd_index = 0        # scans won by a node of the odd-index macro
+        self.replacements = 0
+        self.search_after_replacement = 0
+        self.biased = [0, 0]
+        self.steps = []            # (m, t, q) of every step
+        self.cycles = 4
+        self._walk(scene, start, goal, trace)
+        self.cycles += self._path_cycles()
+
+    def _walk(self, scene, start, goal, trace):
+        lanes = scene.lanes
+        obstacles = len(scene.obstacles)
+        configs = [[tuple(start)], [tuple(goal)]]
+        occupied = [dict(), dict()]   # bucket: [slots, pointer, replaced]
+        pending = None
+        target = None
+        active = 0
+        key = None
+        m = None
+        connecting = False
+
+        for event in trace:
+            kind = event[0]
+            if kind == "validate":
+                cfg, valid, pairs = event[1], event[2], event[3]
+                pending = tuple(cfg)
+                if not model.in_limits(scene, cfg):
+                    self.limit_fails += 1
+                    self.cycles += 3
+                    continue
+                self.checks += 1
+                self.cycles += CYCLES_CHECK + pairs // lanes
+                if obstacles and pairs == 16 * obstacles and valid:
+                    self.full_checks += 1
+                if not valid:
+                    self.hits += 1
+            elif kind == "insert":
+                tree, index = event[1], event[2]
+                if index > 0:
+                    configs[tree].append(pending)
+                    self.cycles += 3
+                self._insert(occupied[tree], configs[tree][index], index)
+                if index > 0 and tree == active and not connecting:
+                    connecting = True
+                    key = pending
+                    target = pending
+                elif index > 0:
+                    m = configs[tree][index]
+            elif kind == "iteration":
+                self.cycles += 4
+                connecting = False
+            elif kind == "sample":
+                active = event[1]
+                target = tuple(event[2])
+                key = target
+                if target == configs[1 - active][0]:
+                    self.biased[active] += 1
+            elif kind == "nearest":
+                tree, index = event[1], event[2]
+                self._classify(occupied[tree], key, len(configs[tree]), index)
+                m = configs[tree][index]
+            elif kind == "step":
+                self.steps.append((m, target, tuple(event[1])))
+                self.cycles += 3
+
+    def _insert(self, buckets, cfg, index):
+        b = model.bucket_of(cfg)
+        entry = buckets.get(b)
+        if entry is None:
+            buckets[b] = [[index], 0, False]
+        elif len(entry[0]) < model.BUCKET_SLOTS:
+            entry[0].append(index)
+        else:
+            entry[0][entry[1]] = index
+            entry[1] = (entry[1] + 1) % model.BUCKET_SLOTS
+            entry[2] = True
+            self.replacements += 1
+
+    def _classify(self, buckets, key, nodes, index):
+        b = model.bucket_of(key)
+        if b in buckets:
+            self.search["bucket"] += 1
+            self.cycles += CYCLES_SEARCH + len(buckets[b][0])
+            if buckets[b][2]:
+                self.search_after_replacement += 1
+            return
+        found = sum(len(buckets[n][0]) for n in model.neighbours(b) if n in buckets)
+        if found:
+            self.search["neighbour"] += 1
+            self.cycles += CYCLES_SEARCH + 7 + found
+            return
+        self.search["scan"] += 1
+        self.largest_scan = max(self.largest_scan, nodes)
+        if nodes > 2:
+            self.scan_odd_trees += nodes % 2
+            self.scan_last += index == nodes - 1
+            self.scan_odd_index += index % 2
+        self.cycles += CYCLES_SEARCH + (nodes + 1) // 2
+
+    def _path_cycles(self):
+        return 3 * self.result.path_length + 8
+
+
+def run(scene, start, goal):
+    trace = []
+    result = model.run_query(scene, start, goal, trace)
+    return result, Analysis(scene, start, goal, result, trace)
+
+
+# STREAM WRITER
+
+class Stream:
+    def __init__(self, name, phase_ps, start_free=False):
+        self.name = name
+        self.lines = []
+        self.cycles = 0
+        self.begun = 0
+        self.phase_ps = phase_ps
+        self.start_free = start_free
+        self.notes = []
+
+    def op(self, code, arg=0, data=0):
+        assert 0 <= arg < 1 << 24 and 0 <= data < 1 << 128, (code, arg, data)
+        self.lines.append("%02x%06x%032x" % (code, arg, data))
+
+    def note(self, text):
+        self.notes.append(text)
+        chunks = [text[i:i + 16] for i in range(0, len(text), 16)] or [""]
+        for n, chunk in enumerate(chunks):
+            data = 0
+            for k, char in enumerate(chunk.encode("ascii")):
+                data |= char << (120 - 8 * k)
+            self.op(OP_NOTE, 1 if n == len(chunks) - 1 else 0, data)
+
+    # register port
+
+    def write(self, addr, value, busy=False):
+        self.op(OP_WRITE, addr | (busy << 12), value & ALL)
+        self.cycles += CYCLES_ACCESS
+
+    def read(self, addr, expect, mask=ALL, busy=False):
+        self.op(OP_READ, addr | (busy << 12), (expect & mask) | mask << 32)
+        self.cycles += CYCLES_ACCESS
+
+    def read_either(self, addr, first, second, mask=ALL):
+        self.op(OP_READ_EITHER, addr, (first & mask) | (second & mask) << 32 | mask << 64)
+        self.cycles += CYCLES_ACCESS
+
+    # streaming ports
+
+    def task(self, beat, count=1):
+        self.op(OP_TASK, count if count > 1 else 0, beat)
+        self.cycles += count
+
+    def obstacle(self, beat, with_goal=False):
+        self.op(OP_OBS, int(with_goal), beat)
+        self.cycles += 1
+
+    def gaps(self, port, largest):
+        self.op(OP_GAPS, port, largest)
+
+    def path_ready(self, mode, low=0, high=0):
+        self.op(OP_PATH_READY, mode, low | high << 16)
+
+    def limits(self, scene):
+        for j in range(7):
+            self.op(OP_LIMIT, j, (scene.lower[j] & 0xFFFF) | (scene.upper[j] & 0xFFFF) << 16)
+
+    # waits
+
+    def wait_tasks(self, timeout=20000):
+        self.op(OP_WAIT_TASKS, timeout)
+
+    def wait_obstacles(self, timeout=20000):
+        self.op(OP_WAIT_OBS, timeout)
+
+    def wait_done(self, timeout):
+        self.op(OP_WAIT_DONE, min(timeout, (1 << 24) - 1))
+
+    def wait_beats(self, count, timeout):
+        self.op(OP_WAIT_BEATS, count, timeout)
+
+    def wait_begin(self, count, timeout=20000):
+        self.op(OP_WAIT_BEGIN, count, timeout)
+
+    def wait(self, cycles):
+        self.op(OP_CYCLES, cycles)
+        self.cycles += cycles
+
+    def quiet(self, signals, cycles):
+        self.op(OP_QUIET, signals, cycles)
+        self.cycles += cycles
+
+    # resets
+
+    def reset(self, kind, length_ps=0):
+        self.op(OP_RESET, kind, length_ps)
+        self.cycles += 40 if length_ps == 0 else length_ps // 900 + 10
+
+    def arm_reset(self, kind, delay_ps, length_ps=0):
+        self.op(OP_ARM_RESET, kind, length_ps | delay_ps << 32)
+        self.cycles += 40 if length_ps == 0 else length_ps // 900 + 10
+
+    def save(self, watchdog):
+        header = "%02x%06x%032x" % (OP_HEADER, self.phase_ps, watchdog | int(self.start_free) << 32)
+        lines = ["// generated by tests/gen_cases.py from model/rrt_model.py, do not edit",
+                 "// run %s, about %d core cycles" % (self.name, self.cycles)]
+        lines += ["// " + text for text in self.notes]
+        lines.append(header)
+        lines += self.lines
+        lines.append("%02x%06x%032x" % (OP_END, 0, 0))
+        with open(os.path.join(CASES, self.name + ".hex"), "w") as out:
+            out.write("\n".join(lines) + "\n")
+
+
+# SCENES AND QUERIES
+
+def load_scene(st, scene, run=True, readback=False, clear_first=False):
+    """Register writes, obstacle beats and CONTROL.RUN for one scene."""
+    if clear_first:
+        st.write(OBS_CLEAR, 0)
+    writes = model.register_writes(scene)
+    for addr, value in writes:
+        st.write(addr, value)
+    if readback:
+        for addr, value in writes:
+            st.read(addr, value)
+    st.limits(scene)
+    for obstacle in scene.obstacles:
+        st.obstacle(model.obstacle_beat(obstacle))
+    st.wait_obstacles()
+    st.read(OBS_COUNT, len(scene.obstacles), 0xFF)
+    if run:
+        st.write(CONTROL, 1)
+
+
+def expect(st, scene, start, goal):
+    """Declares the next query and its path, returns (result, analysis)."""
+    result, analysis = run(scene, start, goal)
+    st.op(OP_QUERY, result.outcome, result.path_length)
+    for beat in result.path:
+        st.op(OP_PATH, 0, beat)
+    return result, analysis
+
+
+def send(st, start, goal):
+    first, second = model.task_beats(start, goal)
+    st.task(first)
+    st.task(second)
+
+
+def status_of(result, done=True, rejected=False):
+    value = result.outcome | result.path_length << 16
+    if done:
+        value |= DONE
+    if rejected:
+        value |= REJECTED
+    return value
+
+
+def timeout_of(analysis):
+    return 4 * analysis.cycles + 20000
+
+
+def finish(st, result, analysis, rejected=False, clear=True, pairs=True):
+    """Waits for done_irq, checks the status and counters, clears DONE."""
+    st.wait_done(timeout_of(analysis))
+    st.cycles += analysis.cycles
+    st.read(STATUS, status_of(result, rejected=rejected), STATUS_MASK)
+    st.read(ITERATIONS, result.iterations, 0x1FFFF)
+    st.read(NODES, result.nodes_start | result.nodes_goal << 16, 0x03FF03FF)
+    if pairs:
+        st.read(PAIRS, result.pairs)
+    if clear:
+        st.write(IRQ, 1 | (2 if rejected else 0))
+        st.read(STATUS, status_of(result, done=False), STATUS_MASK)
+
+
+def query(st, scene, start, goal, **options):
+    result, analysis = expect(st, scene, start, goal)
+    send(st, start, goal)
+    st.begun += 1
+    finish(st, result, analysis, **options)
+    return result, analysis
+
+
+def describe(result, analysis):
+    names = {0: "none", 1: "path", 2: "tree full", 3: "iteration limit", 4: "invalid endpoint"}
+    return ("%s, %d iterations, path %d, nodes %d/%d, pairs %d, checks %d (%d full, %d hit, %d out of limits), "
+            "searches %d/%d/%d bucket/neighbour/scan, largest scan %d, replacements %d, about %d cycles"
+            % (names[result.outcome], result.iterations, result.path_length, result.nodes_start, result.nodes_goal,
+               result.pairs, analysis.checks, analysis.full_checks, analysis.hits, analysis.limit_fails,
+               analysis.search["bucket"], analysis.search["neighbour"], analysis.search["scan"],
+               analysis.largest_scan, analysis.replacements, analysis.cycles))
+
+
+# RUN HELPERS
+
+def begin(name, phase_ps, text, start_free=False):
+    st = Stream(name, phase_ps, start_free)
+    st.note(text)
+    if not start_free:
+        st.reset(RESET_BOTH, 40000)
+    return st
+
+
+def require(condition, text):
+    if not condition:
+        raise SystemExit("gen_cases: case selection failed: " + text)
+
+
+def pick(rng, scene, accept, tries=400):
+    """The first free start and goal, in the order rng gives them, whose query passes accept."""
+    for _ in range(tries):
+        start = free_config(rng, scene)
+        goal = free_config(rng, scene)
+        result, analysis = run(scene, start, goal)
+        if accept(result, analysis):
+            return start, goal
+    raise SystemExit("gen_cases: no query found for a case")
+
+
+def is_path(result, analysis):
+    return result.outcome == model.OUTCOME_PATH
+
+
+def reset_values(obstacles=0):
+    values = [(ID, ID_VALUE), (CONTROL, 0), (STATUS, 0), (IRQ, 0), (OBS_CLEAR, 0), (OBS_COUNT, obstacles),
+              (STEP_SIZE, 0x0400), (GOAL_BIAS, 0), (ITER_LIMIT, 0x0400), (SEED_LO, 1), (SEED_HI, 0),
+              (ITERATIONS, 0), (NODES, 0), (PAIRS, 0), (DROPPED_BEATS, 0)]
+    values += [(0x100 + 4 * j, 0x7FFF8000) for j in range(7)]
+    values += [(0x200 + 8 * i, 0) for i in range(7)]
+    values += [(0x204 + 8 * i, 0x00004000) for i in range(7)]
+    values += [(0x300 + 4 * k, 0) for k in range(32)]
+    return values
+
+
+def check_reset_values(st, obstacles=0):
+    for addr, value in reset_values(obstacles):
+        st.read(addr, value)
+
+
+def core_scene(seed, count, step, **changes):
+    scene = arm_scene()
+    scene.obstacles = scatter(Random(seed), count)
+    scene.step_size = step
+    scene.seed = seed * 0x9E3779B1 + 1
+    for name, value in changes.items():
+        setattr(scene, name, value)
+    return scene
+
+
+def path_timeout(analysis, result, beat_cycles):
+    return timeout_of(analysis) + result.path_length * beat_cycles
+
+
+# RUNS
+
+def run_workload():
+    """Sustained queries in one 64-obstacle scene, path_ready held high."""
+    st = begin("workload", 1733, "workload: 64 obstacles, 16 spheres, queries back to back, path_ready high")
+    scene = arm_scene()
+    scene.obstacles = scatter(Random(0x574F524B), 64)
+    scene.step_size = 0x1000
+    scene.seed = 0x0123456789ABCDEF
+    load_scene(st, scene, readback=True)
+    st.read(ID, ID_VALUE)
+
+    # Each query has its own seed, and only queries that find a path after
+    # more than one iteration are kept.
+    rng = Random(0x51)
+    st.note("every path beat, STATUS, ITERATIONS, NODES and PAIRS of each query checked")
+    st.op(OP_MEASURE, 1)
+    total = 0
+    while total < 420000:
+        seed = rng.next() | 1
+        candidate = copy_scene(scene, seed=seed)
+        start = free_config(rng, candidate)
+        goal = free_config(rng, candidate)
+        result, analysis = run(candidate, start, goal)
+        if result.outcome != model.OUTCOME_PATH or result.iterations < 2:
+            continue
+        st.write(SEED_LO, seed & ALL)
+        st.write(SEED_HI, seed >> 32)
+        query(st, candidate, start, goal)
+        total += analysis.cycles
+    st.op(OP_MEASURE, 0)
+    st.op(OP_FIGURE)
+    return st
+
+
+def task_order(st):
+    """The next task waits for the path and for IRQ.DONE (R1)."""
+    st.note("R1: next task offered while the path is held back")
+    scene = core_scene(0x7A5C, 24, 0x0C00)
+    load_scene(st, scene)
+    rng = Random(0x12)
+    short = lambda r, a: r.outcome == model.OUTCOME_PATH and r.path_length >= 8 and a.cycles < 25000
+    start1, goal1 = pick(rng, scene, short)
+
+    # The obstacle offered during the first query must change the second
+    # query's result, so that taking it too late or not at all is seen.
+    start2, goal2 = pick(rng, scene, short)
+    plain = run(scene, start2, goal2)[0]
+    candidates = scatter(Random(0x0B57), 200, inner=0.3, outer=0.7, radii=(0.1, 0.15))
+    extra = None
+    for obstacle in candidates:
+        crowded = copy_scene(scene, obstacles=scene.obstacles + [obstacle])
+        result = run(crowded, start2, goal2)[0]
+        if result.outcome == model.OUTCOME_PATH and (result.pairs != plain.pairs or result.path != plain.path):
+            extra = obstacle
+            break
+    require(extra is not None, "no obstacle changes the second task_order query")
+    crowded = copy_scene(scene, obstacles=scene.obstacles + [extra])
+
+    st.note("path_ready low 300 cycles, high 1, while the second task is already offered")
+    st.path_ready(3, 300, 1)
+    result1, analysis1 = expect(st, scene, start1, goal1)
+    send(st, start1, goal1)
+    result2, analysis2 = expect(st, crowded, start2, goal2)
+    send(st, start2, goal2)
+    st.wait_begin(1)
+    st.note("an obstacle offered during the first query is taken after its last path beat")
+    st.obstacle(model.obstacle_beat(extra))
+    st.quiet(1, 3000)
+    st.wait_done(path_timeout(analysis1, result1, 301))
+    st.cycles += analysis1.cycles + 301 * result1.path_length
+    st.note("done_irq held and the next task not taken until IRQ.DONE is written")
+    st.quiet(1, 500)
+    st.read(STATUS, status_of(result1), STATUS_MASK)
+    st.read(ITERATIONS, result1.iterations, 0x1FFFF)
+    st.read(NODES, result1.nodes_start | result1.nodes_goal << 16, 0x03FF03FF)
+    st.read(PAIRS, result1.pairs)
+    st.read(OBS_COUNT, len(crowded.obstacles), 0xFF)
+    st.write(IRQ, 1)
+    st.wait_begin(2)
+    st.read(STATUS, BUSY, BUSY | DONE, busy=True)
+    st.wait_done(path_timeout(analysis2, result2, 301))
+    st.cycles += analysis2.cycles + 301 * result2.path_length
+    st.read(STATUS, status_of(result2), STATUS_MASK)
+    st.read(ITERATIONS, result2.iterations, 0x1FFFF)
+    st.read(NODES, result2.nodes_start | result2.nodes_goal << 16, 0x03FF03FF)
+    st.read(PAIRS, result2.pairs)
+
+    # Third and fourth queries: random path_ready, then long stalls, with the
+    # fourth task queued behind the third before DONE of the second is cleared.
+    start3, goal3 = pick(rng, crowded, short)
+    start4, goal4 = pick(rng, crowded, short)
+    result3, analysis3 = expect(st, crowded, start3, goal3)
+    send(st, start3, goal3)
+    result4, analysis4 = expect(st, crowded, start4, goal4)
+    send(st, start4, goal4)
+    st.quiet(1, 200)
+    st.note("path_ready random 5 percent")
+    st.path_ready(1, 5)
+    st.write(IRQ, 1)
+    st.wait_begin(3)
+    st.wait_done(path_timeout(analysis3, result3, 100))
+    st.cycles += analysis3.cycles + 20 * result3.path_length
+    st.note("path_ready low 2000 cycles, high 3")
+    st.path_ready(3, 2000, 3)
+    st.quiet(1, 300)
+    st.read(STATUS, status_of(result3), STATUS_MASK)
+    st.read(PAIRS, result3.pairs)
+    st.write(IRQ, 1)
+    st.wait_begin(4)
+    st.wait_done(path_timeout(analysis4, result4, 2003))
+    st.cycles += analysis4.cycles + 700 * result4.path_length
+    st.read(STATUS, status_of(result4), STATUS_MASK)
+    st.read(ITERATIONS, result4.iterations, 0x1FFFF)
+    st.read(NODES, result4.nodes_start | result4.nodes_goal << 16, 0x03FF03FF)
+    st.read(PAIRS, result4.pairs)
+    st.write(IRQ, 1)
+    st.read(STATUS, status_of(result4, done=False), STATUS_MASK)
+    st.begun = 4
+    st.path_ready(0)
+
+
+def reload(st, scene, clear=False):
+    """Loads a scene again after a core reset, once the port side has seen it end."""
+    st.wait(40)
+    if clear:
+        st.write(OBS_CLEAR, 0)
+    load_scene(st, scene)
+
+
+def run_reset_task():
+    """Core resets against the task and path ports (R2, R3, R14)."""
+    st = begin("reset_task", 611, "reset_task: core reset between the task beats, in mid-path, and before a task (R2, R3, R14)")
+    scene = core_scene(0xC0E5, 16, 0x0C00)
+    load_scene(st, scene)
+    rng = Random(0x2)
+    start1, goal1 = pick(rng, scene, is_path)
+
+    st.note("start beat taken, core reset, goal beat alone is dropped and counted")
+    first, second = model.task_beats(start1, goal1)
+    st.task(first)
+    st.wait_tasks()
+    st.reset(RESET_CORE)
+    st.wait(40)
+    check_reset_values(st)
+    reload(st, scene)
+    st.task(second)
+    st.wait_tasks()
+    st.quiet(4 | 8, 200)
+    st.read(DROPPED_BEATS, 1, 0xFFFF)
+    st.read(STATUS, 0, STATUS_MASK)
+    st.note("a full task after the dropped goal beat")
+    query(st, scene, start1, goal1)
+    st.read(DROPPED_BEATS, 1, 0xFFFF)
+
+    st.note("core reset after three beats of a path, the receiver drops it")
+    long_path = lambda r, a: r.outcome == model.OUTCOME_PATH and r.path_length >= 10
+    start2, goal2 = pick(rng, scene, long_path)
+    result2, analysis2 = expect(st, scene, start2, goal2)
+    st.path_ready(3, 40, 1)
+    send(st, start2, goal2)
+    st.begun += 1
+    st.wait_beats(3, path_timeout(analysis2, result2, 41))
+    st.cycles += analysis2.cycles + 3 * 41
+    st.path_ready(2)
+    st.wait(30)
+    st.reset(RESET_CORE)
+    st.path_ready(0)
+    st.quiet(1 | 4 | 8, 60)
+    st.read(STATUS, 0, STATUS_MASK)
+    st.read(OBS_COUNT, 0)
+    reload(st, scene)
+    st.note("the next path starts with a first beat and is checked in full")
+    query(st, scene, start2, goal2)
+
+    st.note("core reset during the search of a query")
+    start3, goal3 = pick(rng, scene, lambda r, a: is_path(r, a) and a.cycles > 6000)
+    result3, analysis3 = expect(st, scene, start3, goal3)
+    send(st, start3, goal3)
+    st.begun += 1
+    st.wait_begin(st.begun)
+    st.wait(2000)
+    st.reset(RESET_CORE, 50000)
+    st.quiet(1 | 4 | 8, 60)
+    reload(st, scene)
+    query(st, scene, start3, goal3)
+
+    # The upstream block restarts after sending a start beat and sends its
+    # task again: the second start replaces the first.
+    st.note("start A, then start B and goal B: the query runs from B (R14)")
+    start4, goal4 = pick(rng, scene, is_path)
+    st.task(model.task_beats(start1, goal1)[0])
+    st.wait_tasks()
+    query(st, scene, start4, goal4)
+    restart(st)
+    return st
+
+
+def restart(st):
+    """A task offered in the first cycle after a core reset waits for CONTROL.RUN (R3)."""
+    st.note("R3: task offered in the first cycle after a core reset waits for RUN")
+    scene = core_scene(0x3E57, 16, 0x0C00)
+    load_scene(st, scene, clear_first=True)
+    rng = Random(0x3)
+    start1, goal1 = pick(rng, scene, is_path)
+    start2, goal2 = pick(rng, scene, is_path)
+    query(st, scene, start1, goal1)
+
+    st.note("core reset, then a task, an obstacle and a read in the first cycle after it")
+    st.reset(RESET_CORE, 120000)
+    send(st, start2, goal2)
+    stray = scene.obstacles[0]
+    st.obstacle(model.obstacle_beat(stray))
+    st.read(ID, ID_VALUE)
+    st.wait_obstacles()
+    st.quiet(1, 200)
+    st.note("every register back at its reset value, the task still not taken")
+    check_reset_values(st, obstacles=1)
+    st.write(OBS_CLEAR, 0)
+    st.read(OBS_COUNT, 0)
+    load_scene(st, scene, run=False)
+    st.quiet(1, 300)
+    st.note("CONTROL.RUN set again, the waiting task runs")
+    result2, analysis2 = expect(st, scene, start2, goal2)
+    st.write(CONTROL, 1)
+    st.read(CONTROL, 1)
+    st.begun += 1
+    finish(st, result2, analysis2)
+
+    st.note("CONTROL.RUN cleared, a task waits until it is set")
+    start3, goal3 = pick(rng, scene, is_path)
+    st.write(CONTROL, 0)
+    result3, analysis3 = expect(st, scene, start3, goal3)
+    send(st, start3, goal3)
+    st.quiet(1, 300)
+    st.write(CONTROL, 1)
+    st.begun += 1
+    finish(st, result3, analysis3)
+
+
+TIGHT = {1: (0xD000, 0x3000), 3: (0x6000, 0x1000), 5: (0x8200, 0x7E00)}
+
+
+def limit_events(scene, analysis):
+    """Steps that end at, or one past, a limit of a tight joint, and steps whose short way crosses a gap."""
+    events = {"at_upper": 0, "past_upper": 0, "at_lower": 0, "gap_target": 0, "long_way": 0}
+    size = scene.step_size
+    for m, t, q in analysis.steps:
+        if m is None:
+            continue
+        for j in TIGHT:
+            lower = scene.lower[j]
+            span = (scene.upper[j] - lower) & 0xFFFF
+            um = (m[j] - lower) & 0xFFFF
+            ut = (t[j] - lower) & 0xFFFF
+            uq = (q[j] - lower) & 0xFFFF
+            if um != uq:
+                events["at_upper"] += uq == span
+                events["past_upper"] += uq == span + 1
+                events["at_lower"] += uq == 0
+            events["gap_target"] += ut > span
+            short = model.wrap16(t[j] - m[j])
+            if short and ut <= span and (short > 0) != (ut > um) and abs(short) <= size:
+                events["long_way"] += 1
+    return events
+
+
+def run_limits():
+    """Tight and wrapping joint limits, steps at and past them, a step wider than a gap (R5)."""
+    st = begin("limits", 1187, "limits: samples in the joint-limit gap, steps at the limits, step wider than a gap (R5)")
+    scene = core_scene(0x11A1, 12, 0x0800)
+    for j, (lower, upper) in TIGHT.items():
+        scene.lower[j] = lower
+        scene.upper[j] = upper
+    load_scene(st, scene, readback=True)
+    st.note("joint 1 is 0xD000..0x3000, joint 3 wraps 0x6000..0x1000, joint 5 leaves a gap of 0x3FF under a step of 0x800")
+    rng = Random(0x5)
+    size = scene.step_size
+    totals = dict.fromkeys(("at_upper", "past_upper", "at_lower", "gap_target", "long_way"), 0)
+
+    def place(cfg, joint, value):
+        cfg = list(cfg)
+        cfg[joint] = value & 0xFFFF
+        return tuple(cfg)
+
+    # Starts one step under the upper limit of joint 1, and one unit above
+    # that, so the first step towards a sample in the gap lands on the limit
+    # or one past it. Joint 5 starts just under its gap and the goal lies just
+    # over it, so every step must go the long way round.
+    chosen = []
+    for offset in (0, 1):
+        for _ in range(400):
+            start = place(place(free_config(rng, scene), 1, 0x3000 - size + offset), 5, 0x7C00)
+            goal = place(place(free_config(rng, scene), 3, 0x6000), 5, 0x8300)
+            if not (model.validate(scene, start)[0] and model.validate(scene, goal)[0]):
+                continue
+            result, analysis = run(scene, start, goal)
+            events = limit_events(scene, analysis)
+            want = "at_upper" if offset == 0 else "past_upper"
+            if result.outcome == model.OUTCOME_PATH and events[want] and events["long_way"] and analysis.cycles < 60000:
+                chosen.append((start, goal))
+                break
+    require(len(chosen) == 2, "no start one step under the joint 1 limit")
+
+    biased = copy_scene(scene, goal_bias=2)
+    for start, goal in chosen:
+        query(st, scene, start, goal)
+        for key, value in limit_events(scene, run(scene, start, goal)[1]).items():
+            totals[key] += value
+
+    # The goal root sits on the lower limit of joint 3 and the start 0x400
+    # above it, so that with goal bias 2 the start tree steps onto the limit.
+    st.note("goal bias 2, so steps towards the goal root land on the lower limit of joint 3")
+    found = None
+    for _ in range(400):
+        start = place(place(free_config(rng, scene), 3, 0x6400), 5, 0x7C00)
+        goal = place(place(free_config(rng, scene), 3, 0x6000), 5, 0x8300)
+        if not (model.validate(scene, start)[0] and model.validate(scene, goal)[0]):
+            continue
+        result, analysis = run(biased, start, goal)
+        if result.outcome == model.OUTCOME_PATH and limit_events(biased, analysis)["at_lower"] and analysis.cycles < 60000:
+            found = (start, goal)
+            break
+    require(found is not None, "no biased query reaching the lower limit")
+    st.write(GOAL_BIAS, 2)
+    result, analysis = query(st, biased, *found)
+    for key, value in limit_events(biased, analysis).items():
+        totals[key] += value
+    st.write(GOAL_BIAS, 0)
+    require(all(totals.values()), "joint limit events missing: %s" % totals)
+    st.note("steps at upper %(at_upper)d, past upper %(past_upper)d, at lower %(at_lower)d, gap targets %(gap_target)d, "
+            "long way %(long_way)d" % totals)
+
+    st.note("roots one unit outside a limit are invalid endpoints")
+    start, goal = chosen[1]
+    for bad_start, bad_goal in ((place(start, 1, 0x3001), goal), (start, place(goal, 3, 0x5FFF)),
+                                (place(start, 5, 0x8000), goal)):
+        query(st, scene, bad_start, bad_goal)
+    return st
+
+
+def run_search():
+    """Whole-tree scans and full buckets, checked through the path (R7)."""
+    st = begin("search", 2459, "search: whole-tree scans, neighbour buckets, full buckets replacing their oldest slot (R7, R16)")
+    totals = {"bucket": 0, "neighbour": 0, "scan": 0, "largest": 0, "replaced": 0, "after": 0,
+              "odd": 0, "last": 0, "odd_index": 0}
+
+    # Found by trying seeds: a 0xA00 step with many bucket and neighbour
+    # searches and three searches of a bucket after a replacement, and a
+    # 0x600 step with scans over 73 nodes and 62 replacements.
+    for obstacle_seed, step, trial in ((3, 0x0A00, 0), (4, 0x0600, 5)):
+        scene = arm_scene()
+        scene.obstacles = scatter(Random(obstacle_seed * 131), 16, radii=(0.08, 0.16))
+        scene.step_size = step
+        rng = Random(obstacle_seed * 7 + step)
+        for _ in range(trial):
+            free_config(rng, scene)
+            free_config(rng, scene)
+        start = free_config(rng, scene)
+        goal = free_config(rng, scene)
+        load_scene(st, scene, clear_first=bool(totals["scan"]))
+        result, analysis = query(st, scene, start, goal)
+        st.note(describe(result, analysis))
+        for key in ("bucket", "neighbour", "scan"):
+            totals[key] += analysis.search[key]
+        totals["largest"] = max(totals["largest"], analysis.largest_scan)
+        totals["replaced"] += analysis.replacements
+        totals["after"] += analysis.search_after_replacement
+        totals["odd"] += analysis.scan_odd_trees
+        totals["last"] += analysis.scan_last
+        totals["odd_index"] += analysis.scan_odd_index
+    require(all(totals.values()) and totals["largest"] >= 64, "search coverage missing: %s" % totals)
+    return st
+
+
+def run_bias():
+    """Goal bias with N = 2 and N = 3, counted per tree (R8)."""
+    st = begin("bias", 907, "bias: goal bias N = 2 and N = 3, each tree with its own count (R8)")
+    scene = core_scene(0x6B1A, 24, 0x0A00)
+    load_scene(st, scene)
+    rng = Random(0x8)
+    for bias in (2, 3):
+        biased = copy_scene(scene, goal_bias=bias)
+        both = lambda r, a: (is_path(r, a) and a.biased[0] > 0 and a.biased[1] > 0 and r.iterations >= 2 * bias + 2
+                             and a.cycles < 60000)
+        start, goal = pick(rng, biased, both)
+        st.write(GOAL_BIAS, bias)
+        st.read(GOAL_BIAS, bias)
+        result, analysis = query(st, biased, start, goal)
+        unbiased = run(scene, start, goal)[0]
+        require(unbiased.path != result.path or unbiased.iterations != result.iterations,
+                "goal bias %d does not change the query" % bias)
+        st.note("N = %d: %d biased samples in the start tree, %d in the goal tree" % (bias, analysis.biased[0],
+                                                                                    analysis.biased[1]))
+    return st
+
+
+def sweep_delays(count=30, first=300, step=1730):
+    return [first + i * step for i in range(count)]
+
+
+def run_resets():
+    """Minimum resets from a random start, in mid-traffic and in every phase of a register access."""
+    st = begin("resets", 3671, "resets: minimum resets from a random start state, in mid-traffic and across accesses (R12)",
+               start_free=True)
+    st.note("random port activity, then both resets at their minimum")
+    st.op(OP_RANDOM, 400)
+    st.reset(RESET_BOTH)
+    st.read(ID, ID_VALUE)
+    st.wait(40)
+    check_reset_values(st)
+
+    scene = core_scene(0x4E5E, 8, 0x0C00)
+    load_scene(st, scene)
+    rng = Random(0x9)
+    queries = [pick(rng, scene, lambda r, a: is_path(r, a) and a.cycles > 3000) for _ in range(6)]
+    first_obstacle = model.obstacle_beat(scene.obstacles[0])
+    query(st, scene, *queries[0])
+
+    # Core reset, alone or with the port reset, during a query; then a task
+    # beat, an obstacle and a read in the first cycle after it.
+    for kind, text in ((RESET_CORE, "core reset alone"), (RESET_BOTH, "both resets")):
+        st.note(text + " at minimum length during a query, every port used in the first cycle after it")
+        start, goal = queries[1]
+        expect(st, scene, start, goal)
+        send(st, start, goal)
+        st.begun += 1
+        st.wait_begin(st.begun)
+        st.wait(600)
+        st.reset(kind)
+        first, second = model.task_beats(*queries[2])
+        st.task(first)
+        st.obstacle(first_obstacle)
+        st.read(ID, ID_VALUE)
+        st.quiet(1, 100)
+        st.read(CONTROL, 0)
+        st.read(OBS_COUNT, 1)
+        st.read(STATUS, 0, STATUS_MASK)
+        reload(st, scene, clear=True)
+        result, analysis = expect(st, scene, *queries[2])
+        st.task(second)
+        st.begun += 1
+        finish(st, result, analysis)
+
+    st.note("port reset alone at minimum length during a query leaves the query alone")
+    result, analysis = expect(st, scene, *queries[3])
+    send(st, *queries[3])
+    st.begun += 1
+    st.wait_begin(st.begun)
+    st.wait(300)
+    st.reset(RESET_REG)
+    st.read(ID, ID_VALUE)
+    st.read(STEP_SIZE, scene.step_size)
+    finish(st, result, analysis)
+
+    st.note("core reset during obstacle loading empties the list")
+    st.write(OBS_CLEAR, 0)
+    st.gaps(1, 3)
+    extra = scatter(Random(0x0B5), 40)
+    for obstacle in extra:
+        st.obstacle(model.obstacle_beat(obstacle))
+    st.wait(40)
+    st.reset(RESET_CORE)
+    st.wait(40)
+    st.read(OBS_COUNT, 0)
+    st.note("port reset during obstacle loading does not disturb it")
+    for obstacle in extra:
+        st.obstacle(model.obstacle_beat(obstacle))
+    st.wait(40)
+    st.reset(RESET_REG)
+    st.wait_obstacles()
+    st.read(OBS_COUNT, len(extra), 0xFF)
+    st.gaps(1, 0)
+
+    # Register accesses with a reset landing at a sweep of delays after
+    # reg_req rises, so that every phase of the handshake on both sides is hit.
+    # A write of CONTROL.RUN cut by a core reset must never take effect later.
+    st.note("core reset across a write of CONTROL.RUN or a read, swept over the handshake")
+    seed_value = 0x5A5A0001
+    for n, delay in enumerate(sweep_delays()):
+        if n % 2 == 0:
+            st.arm_reset(RESET_CORE, delay)
+            st.write(CONTROL, 1)
+            st.quiet(1, 40)
+            st.read(CONTROL, 0)
+        else:
+            st.write(SEED_LO, seed_value + n)
+            st.arm_reset(RESET_CORE, delay)
+            st.read(SEED_LO, seed_value + n)
+            st.read(SEED_LO, 1)
+
+    st.note("port reset across a write or a read, swept over the handshake")
+    for n, delay in enumerate(sweep_delays()):
+        if n % 2 == 0:
+            st.write(STEP_SIZE, 0x0100 + n)
+            st.arm_reset(RESET_REG, delay)
+            st.write(STEP_SIZE, 0x0200 + n)
+            st.read_either(STEP_SIZE, 0x0100 + n, 0x0200 + n, 0xFFFF)
+        else:
+            st.write(STEP_SIZE, 0x0300 + n)
+            st.arm_reset(RESET_REG, delay)
+            st.read(STEP_SIZE, 0x0300 + n, 0xFFFF)
+            st.read(ID, ID_VALUE)
+
+    st.note("both resets across a write of CONTROL.RUN or a read, swept over the handshake")
+    for n, delay in enumerate(sweep_delays()):
+        if n % 2 == 0:
+            st.arm_reset(RESET_BOTH, delay)
+            st.write(CONTROL, 1)
+            st.quiet(1, 40)
+            st.read(CONTROL, 0)
+        else:
+            st.write(SEED_LO, seed_value + n)
+            st.arm_reset(RESET_BOTH, delay)
+            st.read(SEED_LO, seed_value + n)
+            st.read(SEED_LO, 1)
+
+    st.note("longer resets with an access waiting across them")
+    for kind, length in ((RESET_CORE, 150000), (RESET_REG, 60000), (RESET_BOTH, 200000)):
+        st.write(SEED_HI, 0x600D)
+        st.arm_reset(kind, 2000, length)
+        st.read(SEED_HI, 0x600D if kind == RESET_REG else 0)
+        st.read(SEED_HI, 0x600D if kind == RESET_REG else 0)
+
+    st.note("the engine works after all of it")
+    st.wait(40)
+    load_scene(st, scene, clear_first=True)
+    query(st, scene, *queries[4])
+    query(st, scene, *queries[5])
+    return st
+
+
+def run_backpressure():
+    """Tasks held back behind the path (R1), then random gaps on every port, with exact results."""
+    st = begin("backpressure", 2917, "backpressure: back-to-back tasks with path_ready held low, random gaps")
+    task_order(st)
+
+    st.note("random gaps on task, obstacle, path and register ports")
+    scene = core_scene(0xBAC4, 40, 0x0E00)
+    st.gaps(0, 6)
+    st.gaps(1, 5)
+    st.gaps(2, 7)
+    load_scene(st, scene, clear_first=True)
+    rng = Random(0xB)
+    modes = ((1, 30, 0, "path_ready random 30 percent"), (1, 70, 0, "path_ready random 70 percent"),
+             (3, 7, 2, "path_ready low 7 cycles, high 2"), (1, 3, 0, "path_ready random 3 percent"))
+    for mode, low, high, text in modes:
+        start, goal = pick(rng, scene, lambda r, a: is_path(r, a) and r.path_length >= 6 and 4000 < a.cycles < 40000)
+        st.note(text + ", registers read during the query")
+        st.path_ready(mode, low, high)
+        result, analysis = expect(st, scene, start, goal)
+        send(st, start, goal)
+        st.begun += 1
+        st.wait_begin(st.begun)
+        st.read(STATUS, BUSY, BUSY | DONE, busy=True)
+        st.read(ID, ID_VALUE, busy=True)
+        st.read(OBS_COUNT, len(scene.obstacles), 0xFF, busy=True)
+        st.read(STEP_SIZE, scene.step_size, 0xFFFF, busy=True)
+        st.read(0x30C, (scene.sphere[1][2] & 0xFFFF) | (scene.sphere[1][3] & 0xFFFF) << 16, busy=True)
+        st.read(0x118, (scene.lower[6] & 0xFFFF) | (scene.upper[6] & 0xFFFF) << 16, busy=True)
+        st.wait_done(path_timeout(analysis, result, 200))
+        st.cycles += analysis.cycles + 40 * result.path_length
+        st.read(STATUS, status_of(result), STATUS_MASK)
+        st.read(ITERATIONS, result.iterations, 0x1FFFF)
+        st.read(NODES, result.nodes_start | result.nodes_goal << 16, 0x03FF03FF)
+        st.read(PAIRS, result.pairs)
+        st.write(IRQ, 1)
+        st.read(STATUS, status_of(result, done=False), STATUS_MASK)
+    return st
+
+
+def run_capacity():
+    """Full trees and stack, ITER_LIMIT, a full obstacle list and saturating DROPPED_BEATS."""
+    st = begin("capacity", 2143, "capacity: longest goal segment, TREE_FULL, ITER_LIMIT, 128 obstacles, DROPPED_BEATS")
+
+    # No obstacles and a 0x60 step, with the goal 49,100 or 49,160 units of
+    # joint 0 from the start: the goal tree connects towards the first new
+    # node in one straight run, and joins holding 511 nodes (a goal segment of
+    # 511 nodes and 86 stack words) or fills at 512.
+    st.note("no obstacles, one long connection: a join with 511 goal-tree nodes (513 beats), then TREE_FULL at 512")
+    scene = arm_scene()
+    scene.step_size = 0x0060
+    scene.iter_limit = 0
+    rng = Random(0x10A6)
+    start = list(free_config(rng, scene))
+    start[0] = (0x8000 + rng.below(0x1000)) & 0xFFFF
+    load_scene(st, scene)
+    st.read(ITER_LIMIT, 0)
+    for shift, outcome, nodes in ((49100, model.OUTCOME_PATH, 511), (49160, model.OUTCOME_TREE_FULL, 512)):
+        goal = list(start)
+        goal[0] = (start[0] + shift) & 0xFFFF
+        result, analysis = query(st, scene, tuple(start), tuple(goal))
+        require(result.outcome == outcome and result.nodes_goal == nodes and result.pairs == 0,
+                "no %d-node connection" % nodes)
+
+    # Found by trying seeds: with a 0x80 step and six large obstacles the
+    # connections keep failing and the start tree fills after 42 iterations.
+    st.note("TREE_FULL: blocked connections, the start tree fills")
+    scene = arm_scene()
+    scene.obstacles = scatter(Random(3 * 977), 6, radii=(0.10, 0.18))
+    scene.step_size = 0x0080
+    scene.iter_limit = 0
+    rng = Random(3 * 31 + 0x80)
+    start = free_config(rng, scene)
+    goal = free_config(rng, scene)
+    load_scene(st, scene, clear_first=True)
+    result, analysis = query(st, scene, start, goal)
+    require(result.outcome == model.OUTCOME_TREE_FULL and result.nodes_start == 512, "no blocked TREE_FULL")
+    st.note(describe(result, analysis))
+
+    st.note("ITER_LIMIT: a limit of 5 iterations")
+    scene = core_scene(0x17E8, 24, 0x0800, iter_limit=5)
+    load_scene(st, scene, clear_first=True)
+    rng = Random(0x10)
+    start, goal = pick(rng, scene, lambda r, a: r.outcome == model.OUTCOME_ITER_LIMIT)
+    query(st, scene, start, goal)
+
+    st.note("128 obstacles, a 129th waits with obs_ready low until OBS_CLEAR")
+    scene = core_scene(0x0128, 16, 0x1000)
+    scene.obstacles += scatter(Random(0x1280), 112, inner=1.3, outer=2.5)
+    st.write(OBS_CLEAR, 0)
+    for obstacle in scene.obstacles:
+        st.obstacle(model.obstacle_beat(obstacle))
+    st.wait_obstacles()
+    st.read(OBS_COUNT, 128, 0xFF)
+    last = scatter(Random(0x129), 1)[0]
+    st.obstacle(model.obstacle_beat(last))
+    st.quiet(2, 300)
+    st.read(OBS_COUNT, 128, 0xFF)
+    st.write(OBS_CLEAR, 0)
+    st.wait_obstacles()
+    st.read(OBS_COUNT, 1, 0xFF)
+    st.write(OBS_CLEAR, 0)
+    st.read(OBS_COUNT, 0, 0xFF)
+    load_scene(st, scene)
+    rng = Random(0x11)
+    start, goal = pick(rng, scene, lambda r, a: is_path(r, a) and a.cycles < 40000)
+    query(st, scene, start, goal)
+
+    st.note("65,540 goal beats without a start: DROPPED_BEATS saturates at 0xFFFF")
+    first, second = model.task_beats(start, goal)
+    st.task(second, count=65540)
+    st.wait_tasks(timeout=200000)
+    st.read(DROPPED_BEATS, 0xFFFF, 0xFFFF)
+    st.quiet(4 | 8, 100)
+    return st
+
+
+def run_protect():
+    """Invalid endpoints, a repeated start beat, guarded writes during a query, the register map."""
+    st = begin("protect", 3029, "protect: invalid endpoints, repeated start, guarded writes, register map (R11, R13, R14)")
+    scene = core_scene(0x9207, 20, 0x0600)
+    load_scene(st, scene, readback=True)
+    rng = Random(0x11)
+
+    st.note("ID, unlisted addresses, address bits 1:0, write-only and W1C registers")
+    for addr in (0x000, 0x001, 0x002, 0x003):
+        st.read(addr, ID_VALUE)
+    for addr in (0x02C, 0x040, 0x0FC, 0x11C, 0x1FC, 0x238, 0x2FC, 0x380, 0x3FC, 0x7F0, 0xFFC):
+        st.write(addr, 0xFFFFFFFF)
+        st.read(addr, 0)
+    st.read(IRQ, 0)
+    st.read(OBS_CLEAR, 0)
+    st.write(STEP_SIZE | 3, 0x1234)
+    st.read(STEP_SIZE, 0x1234)
+    st.write(STEP_SIZE | 1, scene.step_size)
+    st.read(STEP_SIZE | 2, scene.step_size)
+    st.read(CONTROL, 1)
+
+    st.note("guarded writes during a query are ignored and set STATUS.REJECTED")
+    start, goal = pick(rng, scene, lambda r, a: is_path(r, a) and 12000 < a.cycles < 40000)
+    result, analysis = expect(st, scene, start, goal)
+    send(st, start, goal)
+    st.begun += 1
+    st.wait_begin(st.begun)
+    guarded = [(OBS_CLEAR, 0), (STEP_SIZE, 0x0001), (GOAL_BIAS, 0x01), (ITER_LIMIT, 0x0001), (SEED_LO, 0xDEAD),
+               (SEED_HI, 0xBEEF), (0x10C, 0x00010000), (0x210, 0x7FFF7FFF), (0x224, 0x00000000),
+               (0x338, 0x01000100), (0x37C, 0x7FFF0000)]
+    for addr, value in guarded:
+        st.write(addr, value, busy=True)
+    st.read(STATUS, BUSY | REJECTED, BUSY | DONE | REJECTED, busy=True)
+    st.note("IRQ.REJECTED clears it, IRQ.DONE during the query has no effect")
+    st.write(IRQ, 2, busy=True)
+    st.read(STATUS, BUSY, BUSY | DONE | REJECTED, busy=True)
+    st.write(IRQ, 1, busy=True)
+    st.write(STEP_SIZE, 0x0002, busy=True)
+    st.read(STATUS, BUSY | REJECTED, BUSY | DONE | REJECTED, busy=True)
+    st.read(OBS_COUNT, len(scene.obstacles), 0xFF, busy=True)
+    for addr, value in model.register_writes(scene):
+        if addr in [a for a, _ in guarded]:
+            st.read(addr, value, busy=True)
+    finish(st, result, analysis, rejected=True)
+    st.read(STATUS, status_of(result, done=False), STATUS_MASK)
+
+    st.note("a second start beat replaces the first")
+    start2, goal2 = pick(rng, scene, is_path)
+    other, _ = model.task_beats(goal, start)
+    st.task(other)
+    result, analysis = expect(st, scene, start2, goal2)
+    send(st, start2, goal2)
+    st.begun += 1
+    finish(st, result, analysis)
+
+    st.note("goal inside an obstacle, start inside an obstacle: INVALID_ENDPOINT, no path")
+    blocked = None
+    for _ in range(2000):
+        q = random_config(rng, scene)
+        valid, pairs = model.validate(scene, q)
+        if not valid and pairs > 0:
+            blocked = q
+            break
+    require(blocked is not None, "no configuration inside an obstacle")
+    for bad_start, bad_goal in ((start2, blocked), (blocked, goal2)):
+        result, analysis = query(st, scene, bad_start, bad_goal)
+        require(result.outcome == model.OUTCOME_INVALID, "endpoint not invalid")
+
+    # An obstacle taken in the same cycle as the goal beat belongs to the
+    # query. It is chosen so that the result differs without it.
+    st.note("an obstacle taken in the same cycle as the goal beat is part of that query")
+    start3, goal3 = pick(rng, scene, lambda r, a: is_path(r, a) and r.path_length >= 6)
+    plain = run(scene, start3, goal3)[0]
+    extra = None
+    for obstacle in scatter(Random(0x5A3E), 300, inner=0.3, outer=0.7, radii=(0.1, 0.15)):
+        crowded = copy_scene(scene, obstacles=scene.obstacles + [obstacle])
+        result = run(crowded, start3, goal3)[0]
+        if result.outcome == model.OUTCOME_PATH and (result.path != plain.path or result.pairs != plain.pairs):
+            extra = obstacle
+            break
+    require(extra is not None, "no obstacle changes the query")
+    result, analysis = expect(st, crowded, start3, goal3)
+    st.obstacle(model.obstacle_beat(extra), with_goal=True)
+    send(st, start3, goal3)
+    st.begun += 1
+    finish(st, result, analysis)
+    st.read(OBS_COUNT, len(crowded.obstacles), 0xFF)
+    return st
+
+
+RUNS = (run_workload, run_backpressure, run_reset_task, run_limits, run_search, run_bias, run_resets, run_capacity,
+        run_protect)
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    for stale in glob.glob(os.path.join(CASES, "*.hex")):
+        os.remove(stale)
+    total = 0
+    for builder in RUNS:
+        st = builder()
+        st.save(3 * st.cycles + 100000)
+        total += st.cycles
+        print("+test=%-13s %5d commands, about %7d core cycles" % (st.name, len(st.lines), st.cycles))
+    print("%-19s %5s           about %7d core cycles" % ("total", "", total))
+
+
+if __name__ == "__main__":
+    main()
