@@ -143,17 +143,19 @@ are ignored.
 * A goal beat with no start held is dropped and counted in DROPPED_BEATS, so
   that a reset of one side never pairs a goal with another task's start.
 
-``task_ready`` is high exactly when the core is out of reset, CONTROL.RUN is
-set, no query or path is in progress and STATUS.DONE is clear. It falls in the
-cycle after a goal beat is taken.
+``task_ready`` is registered. It is high when the core is out of reset,
+CONTROL.RUN is set, no query or path is in progress and STATUS.DONE is clear,
+following those conditions one cycle later, and it falls in the cycle after a
+goal beat is taken.
 
 Obstacle port
 -------------
 
 An obstacle beat is one sphere: x in bits 15:0, y in 31:16, z in 47:32 and the
 radius in 63:48. Beats fill the list in order from entry 0. ``obs_ready`` is
-high exactly when the core is out of reset, no query is in progress and fewer
-than 128 obstacles are held, so a 129th beat waits until the list is cleared.
+registered in the same way. It is high when the core is out of reset, no query
+is in progress and fewer than 128 obstacles are held, so a 129th beat waits
+until the list is cleared.
 An obstacle taken in the same cycle as a goal beat belongs to that query's
 scene.
 
@@ -181,7 +183,9 @@ The register port is a four-phase level handshake on ``clk_reg``. The master
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
 them until ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack``
 falls after it. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
-The master must not raise ``reg_req`` again until ``reg_ack`` has fallen.
+The master must not raise ``reg_req`` again until ``reg_ack`` has fallen. If
+the core is reset while ``reg_ack`` is high, ``reg_ack`` falls at once and the
+access counts as done, and the master lowers ``reg_req`` as usual.
 
 An access takes about two ``clk_reg`` and four ``clk_core`` cycles each way.
 Registers are 32 bits at byte addresses that are multiples of 4; address bits
@@ -332,9 +336,10 @@ Resets
        dropped. ``task_ready``, ``obs_ready``, ``path_valid``, ``done_irq``
        and ``reg_ack`` are low while the core is in reset. A register access
        pending on the port side is acknowledged without effect once the core
-       is out of reset (read data 0), and so is an access raised before the
-       port side has seen the core leave reset, which takes three ``clk_reg``
-       cycles.
+       is out of reset (read data 0). An access that the port side had begun
+       when it saw the core reset is acknowledged without effect once the core
+       is out of reset (read data 0). An access raised while the reset is
+       seen waits and is performed after it.
    * - ``rst_reg_n`` alone
      - The port side returns to idle and ``reg_ack`` falls. The core side
        sees the request fall and returns its acknowledge to idle. A write the

@@ -423,7 +423,10 @@ Clocks, resets and scan
 The clocks are asynchronous. The register-port handshake crosses as two
 levels (request and acknowledge) through two-flop synchronizers, and the
 address, write data and read data are held stable by the handshake while the
-other side samples them.
+other side samples them. The handshake relies on the ``clk_reg`` period being well
+above the ``clk_core`` period, as it is at 4.0 and 0.938 ns. Its unit bench
+passes down to a ``clk_reg`` period of 1.2 ns and fails at 1.0 ns, where an
+access after a port reset can be acknowledged without being performed.
 
 Every control flop resets synchronously from a two-stage reset synchronizer of
 its own domain, because no ASAP7 scan flop has an asynchronous reset. Datapath

@@ -85,7 +85,7 @@ module rrt_distance (
 
     // CARRY-SAVE ARITHMETIC
 
-    // Three rows to two, sum and carry, modulo 2^44.
+    // three rows to two, modulo 2^44
     function [87:0] compress;
         input [43:0] a;
         input [43:0] b;
@@ -96,9 +96,9 @@ module rrt_distance (
         end
     endfunction
 
-    // Whether a + b < c + d, for sums below 2^42. The sign of a + b + ~c + ~d + 2 needs
-    // only the carry into bit 43, which maps as a comparator, so no sum is ever formed.
-    // The two ones go into the free bit 0 of the carry rows.
+    // Whether a + b < c + d, for sums below 2^42. The sign of a + b + ~c + ~d + 2 needs only
+    // the carry into bit 43, written as a compare so that synthesis builds a carry tree and
+    // not a ripple adder. The two ones go into the free bit 0 of the carry rows.
     function less;
         input [43:0] a;
         input [43:0] b;
@@ -127,24 +127,38 @@ module rrt_distance (
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
             reg  [111:0] node;
-            reg  [111:0] diff;          // wrapped difference per joint
+            reg  [167:0] diff;          // per joint: low byte, then high bytes for either borrow
             reg  [433:0] square;        // two carry-save rows of 31 bits per joint
             reg  [65:0]  total;         // two carry-save rows of 33 bits
-            wire [111:0] diff_next;
+            wire [167:0] diff_next;
             wire [433:0] square_next;
 
             for (joint = 0; joint < 7; joint = joint + 1) begin : g_joint
                 wire [15:0]  key_angle = key[16 * joint +: 16];
                 wire [15:0]  node_angle = node[16 * joint +: 16];
-                wire         negative = diff[16 * joint + 15];
-                wire [14:0]  magnitude = diff[16 * joint +: 15] ^ {15{negative}};
+                wire [8:0]   low_delta = {1'b0, key_angle[7:0]} - {1'b0, node_angle[7:0]};
+                wire [7:0]   high_delta = key_angle[15:8] - node_angle[15:8];
+                wire [7:0]   high_borrow = key_angle[15:8] + ~node_angle[15:8];
+                wire         borrow = low_delta[8];
+                wire         sign = borrow ? high_borrow[7] : high_delta[7];
+                wire [23:0]  split = diff[24 * joint +: 24];
+                wire         negative = split[9];
+                wire [14:0]  magnitude = {split[8] ? split[23:17] : split[16:10], split[7:0]};
                 wire [395:0] rows;
 
-                assign diff_next[16 * joint +: 16] = key_angle - node_angle;
+                // A negative difference d is kept as m = ~d, and |d|^2 = m^2 + 2m + 1. The high
+                // byte is formed for both borrows and chosen in the next cycle, because a 16-bit
+                // ripple subtract and the complement after it do not fit one cycle.
+                assign diff_next[24 * joint +: 24] = {
+                    high_borrow[6:0] ^ {7{high_borrow[7]}},
+                    high_delta[6:0] ^ {7{high_delta[7]}},
+                    sign,
+                    borrow,
+                    low_delta[7:0] ^ {8{sign}}
+                };
 
-                // A negative difference d is squared as m = ~d, so |d|^2 = m^2 + 2m + 1.
-                // Row i of m^2 is m[i] * (4 * (m >> (i + 1)) + 1) << 2i, and rows i and i + 8
-                // never overlap, so they share one row.
+                // folded square, row i = m[i] * (4 * (m >> (i + 1)) + 1) << 2i, with rows i and
+                // i + 8 sharing one row because they never overlap, and 2m + 1 for a negative d
                 for (bit_pair = 0; bit_pair < 8; bit_pair = bit_pair + 1) begin : g_row
                     wire [43:0] low_part = {27'd0, magnitude >> (bit_pair + 1), 2'b01};
                     wire [43:0] low_row = magnitude[bit_pair] ? low_part << (2 * bit_pair) : 44'd0;
@@ -219,31 +233,27 @@ module rrt_distance (
 
     // LANE COMPARE
 
-    // A distance stays in two rows to the end, and the index is appended below it, so that
-    // one strict compare applies the (distance, index) rule.
-    wire [43:0] even_x = {2'b00, lane_total[32:0], total_addr, 1'b0};
-    wire [43:0] even_y = {2'b00, lane_total[65:33], 9'd0};
-    wire [43:0] odd_x = {2'b00, lane_total[98:66], total_addr, 1'b1};
-    wire [43:0] odd_y = {2'b00, lane_total[131:99], 9'd0};
+    // Distances stay in two rows to the end. Both lanes carry one address, so the even lane
+    // wins a tie and the odd lane is taken only when strictly nearer.
+    wire [32:0] even_x = lane_total[32:0];
+    wire [32:0] even_y = lane_total[65:33];
+    wire [32:0] odd_x = lane_total[98:66];
+    wire [32:0] odd_y = lane_total[131:99];
 
-    wire even_first = less(even_x, even_y, odd_x, odd_y);
-    wire take_odd = total_valid[1] & (~total_valid[0] | ~even_first);
+    wire odd_first = less({11'd0, odd_x}, {11'd0, odd_y}, {11'd0, even_x}, {11'd0, even_y});
+    wire take_odd = total_valid[1] & (~total_valid[0] | odd_first);
 
-    reg [41:0] winner_x;                // distance row and index
+    reg [41:0] winner_x;                // first row and index
     reg [32:0] winner_y;
 
     always @(posedge clk) begin
-        if (take_odd) begin
-            winner_x <= odd_x[41:0];
-            winner_y <= odd_y[41:9];
-        end else begin
-            winner_x <= even_x[41:0];
-            winner_y <= even_y[41:9];
-        end
+        winner_x <= {take_odd ? odd_x : even_x, total_addr, take_odd};
+        winner_y <= take_odd ? odd_y : even_y;
     end
 
     // RUNNING MINIMUM
 
+    // The index sits below the first row, so one strict compare applies the (distance, index) rule.
     reg        best_valid;
     reg [41:0] best_x;
     reg [32:0] best_y;

@@ -67,6 +67,10 @@ end
 // Radix-4 Booth partial products of the full 16 x 16 product, compressed to
 // carry-save form. A negative digit takes the ones' complement, and its +1
 // goes into the correction word at the digit's weight.
+//
+// Rounding adds 8192 to a positive product and 8191 to a negative one, which
+// rounds ties away from zero under the flooring shift. The constant 8191 joins
+// the last compression and the remaining 1 fills the empty carry bit 0.
 function [63:0] compress;
     input [31:0] a;
     input [31:0] b;
@@ -110,6 +114,8 @@ wire [63:0] level2a = compress(level1a[31:0], level1a[63:32], level1b[31:0]);
 wire [63:0] level2b = compress(level1b[63:32], level1c[31:0], level1c[63:32]);
 wire [63:0] level3 = compress(level2a[31:0], level2a[63:32], level2b[31:0]);
 wire [63:0] level4 = compress(level3[31:0], level3[63:32], level2b[63:32]);
+wire        negative = (operand[15] ^ factor[15]) & (|operand) & (|factor);
+wire [63:0] rounded = compress(level4[31:0], level4[63:32], 32'd8191);
 
 reg        partial_valid;
 reg        partial_add;
@@ -117,7 +123,6 @@ reg        partial_last;
 reg [5:0]  partial_waddr;
 reg [31:0] partial_sum;
 reg [31:0] partial_carry;
-reg        partial_negative;
 
 always @(posedge clk) begin
     if (rst)
@@ -130,23 +135,18 @@ always @(posedge clk) begin
     partial_add <= operand_add;
     partial_last <= operand_last;
     partial_waddr <= operand_waddr;
-    partial_sum <= level4[31:0];
-    partial_carry <= level4[63:32];
-    partial_negative <= (operand[15] ^ factor[15]) & (|operand) & (|factor);
+    partial_sum <= rounded[31:0];
+    partial_carry <= {rounded[63:33], ~negative};
 end
 
 // MULTIPLY STAGE 2
-// Rounding adds 8192 to a positive product and 8191 to a negative one, which
-// rounds ties away from zero under the flooring shift. The constant 8191 goes
-// through the compressor and the remaining 1 into the empty carry bit 0.
 reg               product_valid;
 reg               product_add;
 reg               product_last;
 reg [5:0]         product_waddr;
 reg signed [15:0] product;
 
-wire [63:0]        rounded = compress(partial_sum, partial_carry, 32'd8191);
-wire [31:0]        full = rounded[31:0] + {rounded[63:33], ~partial_negative};
+wire [31:0]        full = partial_sum + partial_carry;
 wire signed [17:0] scaled = full[31:14];
 wire               scaled_high = scaled[17:15] != 3'b000 && ~scaled[17];
 wire               scaled_low = scaled[17:15] != 3'b111 && scaled[17];

@@ -197,7 +197,9 @@ module rrt_sequencer (
     assign rf_waddr = write_base + {3'd0, write_joint};
     assign rf_wdata = cfg_stage[16*write_joint +: 16];
 
-    // BUCKET OF Q
+    // BUCKETS
+    wire [7:0]   start_bucket = {start_cfg[15:13], start_cfg[31:29], start_cfg[47:46]};
+    wire [7:0]   goal_bucket  = {goal_cfg[15:13], goal_cfg[31:29], goal_cfg[47:46]};
     wire [7:0]   q_bucket     = {q_config[15:13], q_config[31:29], q_config[47:46]};
     wire [255:0] access_occ   = access_tree ? occupied_goal : occupied_start;
     wire [9:0]   access_count = access_tree ? count_goal : count_start;
@@ -214,122 +216,180 @@ module rrt_sequencer (
     wire       merge_full    = (merge_count >= 3'd6);
     wire [2:0] merge_slot    = merge_full ? merge_pointer : merge_count;
 
-    reg  [63:0] merged_word;
-    integer     slot;
+    wire [63:0] merged_word;
+    wire [2:0]  merged_pointer = merge_full ? ((merge_pointer == 3'd5) ? 3'd0 : merge_pointer + 3'd1) : merge_pointer;
+    wire [2:0]  merged_count   = merge_full ? merge_count : merge_count + 3'd1;
 
-    always @(*) begin
-        merged_word = {4'd0, access_hash_word[59:0]};
-        for (slot = 0; slot < 6; slot = slot + 1) begin
-            if (merge_slot == slot)
-                merged_word[9*slot +: 9] = new_index;
+    genvar word_slot;
+    generate
+        for (word_slot = 0; word_slot < 6; word_slot = word_slot + 1) begin : g_merge
+            assign merged_word[9*word_slot +: 9] = (merge_slot == word_slot) ? new_index : access_hash_word[9*word_slot +: 9];
         end
-        if (merge_full)
-            merged_word[59:57] = (merge_pointer == 3'd5) ? 3'd0 : merge_pointer + 3'd1;
-        else
-            merged_word[56:54] = merge_count + 3'd1;
-    end
+    endgenerate
+
+    assign merged_word[63:54] = {4'd0, merged_pointer, merged_count};
 
     // STACK PACKING
-    reg [53:0] stack_word_next;
+    wire [53:0] stack_word_next;
 
-    always @(*) begin
-        stack_word_next = stack_word;
-        for (slot = 0; slot < 6; slot = slot + 1) begin
-            if (stack_fill == slot)
-                stack_word_next[9*slot +: 9] = index_walk;
+    generate
+        for (word_slot = 0; word_slot < 6; word_slot = word_slot + 1) begin : g_stack
+            assign stack_word_next[9*word_slot +: 9] = (stack_fill == word_slot) ? index_walk : stack_word[9*word_slot +: 9];
         end
-    end
+    endgenerate
 
     wire [8:0]   pop_index          = pop_word[9*pop_slot +: 9];
     wire [127:0] goal_node_word_pop = node_rdata[128*{1'b1, pop_index[0]} +: 128];
 
     // MACRO PORTS
+    // Every macro of a kind shares one address bus, and the chip enables pick
+    // the macro, so no port is written through a variable index.
+    reg        node_access;
+    reg        node_write;
+    reg  [1:0] node_select;
+    reg  [7:0] node_address;
+    reg        hash_access;
+    reg        hash_write;
+    reg        hash_select;
+    reg  [7:0] hash_address;
+
     always @(*) begin
-        node_ce    = 4'd0;
-        node_we    = 4'd0;
-        node_addr  = 32'd0;
-        node_wdata = {2{7'd0, insert_parent, q_config}};
-        hash_ce    = 2'd0;
-        hash_we    = 2'd0;
-        hash_addr  = 16'd0;
-        hash_wdata = merged_word;
+        node_access  = 1'b0;
+        node_write   = 1'b0;
+        node_select  = 2'd0;
+        node_address = 8'd0;
+        hash_access  = 1'b0;
+        hash_write   = 1'b0;
+        hash_select  = 1'b0;
+        hash_address = 8'd0;
+        hash_wdata   = merged_word;
 
         case (state)
-            S_SEARCH_WAIT: begin
-                node_ce[2*nn_tree +: 2]    = nn_node_ce;
-                node_addr[16*nn_tree +: 16] = nn_node_addr;
-                hash_ce[nn_tree]            = nn_hash_ce;
-                hash_addr[8*nn_tree +: 8]   = nn_hash_addr;
-            end
-
-            S_ROOT_WRITE: begin
-                node_ce    = 4'b0101;
-                node_we    = 4'b0101;
-                node_wdata = {16'd0, goal_cfg, 16'd0, start_cfg};
-            end
-
             S_ROOT_HASH: begin
-                hash_ce    = 2'b11;
-                hash_we    = 2'b11;
-                hash_addr  = {goal_cfg[15:13], goal_cfg[31:29], goal_cfg[47:46],
-                              start_cfg[15:13], start_cfg[31:29], start_cfg[47:46]};
-                hash_wdata = {7'd0, 3'd1, 54'd0};
+                hash_wdata   = {7'd0, 3'd1, 54'd0};
             end
 
             S_NODE_READ: begin
-                node_ce[{access_tree, access_index[0]}]          = 1'b1;
-                node_addr[8*{access_tree, access_index[0]} +: 8] = access_index[8:1];
+                node_access  = 1'b1;
+                node_select  = {access_tree, access_index[0]};
+                node_address = access_index[8:1];
             end
 
             S_INSERT: begin
-                node_ce[{access_tree, access_count[0]}]          = 1'b1;
-                node_we[{access_tree, access_count[0]}]          = 1'b1;
-                node_addr[8*{access_tree, access_count[0]} +: 8] = access_count[8:1];
-                hash_ce[access_tree]                             = 1'b1;
-                hash_we[access_tree]                             = !access_occ[q_bucket];
-                hash_addr[8*access_tree +: 8]                    = q_bucket;
-                hash_wdata = {7'd0, 3'd1, 45'd0, access_count[8:0]};
+                node_access  = 1'b1;
+                node_write   = 1'b1;
+                node_select  = {access_tree, access_count[0]};
+                node_address = access_count[8:1];
+                hash_access  = 1'b1;
+                hash_write   = !access_occ[q_bucket];
+                hash_select  = access_tree;
+                hash_address = q_bucket;
+                hash_wdata   = {7'd0, 3'd1, 45'd0, access_count[8:0]};
             end
 
             S_INSERT_MERGE: begin
-                hash_ce[access_tree]           = 1'b1;
-                hash_we[access_tree]           = 1'b1;
-                hash_addr[8*access_tree +: 8]  = insert_bucket;
-                hash_wdata                     = merged_word;
+                hash_access  = 1'b1;
+                hash_write   = 1'b1;
+                hash_select  = access_tree;
+                hash_address = insert_bucket;
+                hash_wdata   = merged_word;
             end
 
             S_GOAL_READ: begin
-                node_ce[{1'b1, index_walk[0]}]          = 1'b1;
-                node_addr[8*{1'b1, index_walk[0]} +: 8] = index_walk[8:1];
+                node_access  = 1'b1;
+                node_select  = {1'b1, index_walk[0]};
+                node_address = index_walk[8:1];
             end
 
             S_GOAL_PUSH: begin
-                if (stack_fill == 3'd5 || index_walk == 9'd0) begin
-                    hash_ce[1]       = 1'b1;
-                    hash_we[1]       = 1'b1;
-                    hash_addr[15:8]  = {1'b0, stack_pointer};
-                    hash_wdata       = {10'd0, stack_word_next};
-                end
+                hash_access  = (stack_fill == 3'd5) || (index_walk == 9'd0);
+                hash_write   = 1'b1;
+                hash_select  = 1'b1;
+                hash_address = {1'b0, stack_pointer};
+                hash_wdata   = {10'd0, stack_word_next};
             end
 
             S_POP_READ: begin
-                hash_ce[1]      = 1'b1;
-                hash_addr[15:8] = {1'b0, stack_pointer - 7'd1};
+                hash_access  = 1'b1;
+                hash_select  = 1'b1;
+                hash_address = {1'b0, stack_pointer - 7'd1};
             end
 
             S_POP_NODE: begin
-                node_ce[{1'b1, pop_index[0]}]          = 1'b1;
-                node_addr[8*{1'b1, pop_index[0]} +: 8] = pop_index[8:1];
+                node_access  = 1'b1;
+                node_select  = {1'b1, pop_index[0]};
+                node_address = pop_index[8:1];
             end
 
             S_START_READ: begin
-                node_ce[{1'b0, index_walk[0]}]          = 1'b1;
-                node_addr[8*{1'b0, index_walk[0]} +: 8] = index_walk[8:1];
+                node_access  = 1'b1;
+                node_select  = {1'b0, index_walk[0]};
+                node_address = index_walk[8:1];
             end
 
             default: begin
             end
         endcase
+    end
+
+    wire [3:0] node_onehot = {node_select == 2'd3, node_select == 2'd2, node_select == 2'd1, node_select == 2'd0};
+    wire [1:0] hash_onehot = {hash_select, !hash_select};
+
+    always @(*) begin
+        if (state == S_SEARCH_WAIT) begin
+            node_ce    = nn_tree ? {nn_node_ce, 2'b00} : {2'b00, nn_node_ce};
+            node_we    = 4'd0;
+            node_addr  = {nn_node_addr, nn_node_addr};
+            hash_ce    = nn_tree ? {nn_hash_ce, 1'b0} : {1'b0, nn_hash_ce};
+            hash_we    = 2'd0;
+            hash_addr  = {nn_hash_addr, nn_hash_addr};
+        end else if (state == S_ROOT_WRITE) begin
+            node_ce    = 4'b0101;
+            node_we    = 4'b0101;
+            node_addr  = 32'd0;
+            hash_ce    = 2'd0;
+            hash_we    = 2'd0;
+            hash_addr  = 16'd0;
+        end else if (state == S_ROOT_HASH) begin
+            node_ce    = 4'd0;
+            node_we    = 4'd0;
+            node_addr  = 32'd0;
+            hash_ce    = 2'b11;
+            hash_we    = 2'b11;
+            hash_addr  = {goal_bucket, start_bucket};
+        end else begin
+            node_ce    = node_access ? node_onehot : 4'd0;
+            node_we    = node_write ? node_onehot : 4'd0;
+            node_addr  = {4{node_address}};
+            hash_ce    = hash_access ? hash_onehot : 2'd0;
+            hash_we    = hash_write ? hash_onehot : 2'd0;
+            hash_addr  = {2{hash_address}};
+        end
+
+        if (state == S_ROOT_WRITE)
+            node_wdata = {16'd0, goal_cfg, 16'd0, start_cfg};
+        else
+            node_wdata = {2{7'd0, insert_parent, q_config}};
+    end
+
+    // OCCUPIED VECTORS
+    wire       occupied_clear = rst || (state == S_IDLE && query_start);
+    wire       root_mark      = (state == S_ROOT_HASH);
+    wire       insert_mark    = (state == S_INSERT_DONE);
+    integer    bucket;
+
+    always @(posedge clk) begin
+        for (bucket = 0; bucket < 256; bucket = bucket + 1) begin
+            if (occupied_clear)
+                occupied_start[bucket] <= 1'b0;
+            else if ((root_mark && start_bucket == bucket) || (insert_mark && !access_tree && insert_bucket == bucket))
+                occupied_start[bucket] <= 1'b1;
+
+            if (occupied_clear)
+                occupied_goal[bucket] <= 1'b0;
+            else if ((root_mark && goal_bucket == bucket) || (insert_mark && access_tree && insert_bucket == bucket))
+                occupied_goal[bucket] <= 1'b1;
+        end
     end
 
     // SEQUENCE
@@ -342,8 +402,6 @@ module rrt_sequencer (
             root_goal       <= 1'b0;
             count_start     <= 10'd0;
             count_goal      <= 10'd0;
-            occupied_start  <= 256'd0;
-            occupied_goal   <= 256'd0;
             sampler_load    <= 1'b0;
             sampler_request <= 1'b0;
             nn_start        <= 1'b0;
@@ -383,8 +441,6 @@ module rrt_sequencer (
                         root_goal      <= 1'b0;
                         count_start    <= 10'd0;
                         count_goal     <= 10'd0;
-                        occupied_start <= 256'd0;
-                        occupied_goal  <= 256'd0;
                         outcome        <= 3'd0;
                         path_length    <= 11'd0;
                         iterations     <= 17'd0;
@@ -430,8 +486,6 @@ module rrt_sequencer (
                 end
 
                 S_ROOT_HASH: begin
-                    occupied_start[{start_cfg[15:13], start_cfg[31:29], start_cfg[47:46]}] <= 1'b1;
-                    occupied_goal[{goal_cfg[15:13], goal_cfg[31:29], goal_cfg[47:46]}]     <= 1'b1;
                     state <= S_ITER;
                 end
 
@@ -766,13 +820,10 @@ module rrt_sequencer (
                 end
 
                 S_INSERT_DONE: begin
-                    if (access_tree) begin
-                        occupied_goal[insert_bucket] <= 1'b1;
-                        count_goal                   <= count_goal + 10'd1;
-                    end else begin
-                        occupied_start[insert_bucket] <= 1'b1;
-                        count_start                   <= count_start + 10'd1;
-                    end
+                    if (access_tree)
+                        count_goal <= count_goal + 10'd1;
+                    else
+                        count_start <= count_start + 10'd1;
                     state <= return_state;
                 end
 

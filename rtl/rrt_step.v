@@ -106,6 +106,16 @@ module rrt_step (
         d_clamped     <= c_clamped;
     end
 
+    // COPY OF Q
+    integer joint;
+
+    always @(posedge clk) begin
+        for (joint = 0; joint < 7; joint = joint + 1) begin
+            if (d_valid && d_joint == joint)
+                q_config[16*joint +: 16] <= d_joint_value;
+        end
+    end
+
     // CONTROL
     always @(posedge clk) begin
         if (rst) begin
@@ -160,7 +170,6 @@ module rrt_step (
                 rf_we    <= 1'b1;
                 rf_waddr <= 6'd14 + {3'd0, d_joint};
                 rf_wdata <= d_joint_value;
-                q_config[16*d_joint +: 16] <= d_joint_value;
                 zero      <= zero && d_zero;
                 reaches   <= reaches && !d_clamped;
                 in_limits <= in_limits && d_inside;

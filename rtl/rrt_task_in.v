@@ -27,7 +27,7 @@ module rrt_task_in (
     assign goal_taken = goal_beat & start_held;
 
     // CONTROL
-    // The sequencer raises busy one cycle after query_start, so the goal beat
+    // busy may rise as late as the cycle after query_start, so the goal beat
     // and query_start both hold the next ready low to close that gap.
     always @(posedge clk) begin
         if (rst) begin
