@@ -328,9 +328,11 @@ drive a port in one cycle.
 Kinematics unit
 ~~~~~~~~~~~~~~~
 
-``rrt_fk`` reads Q, runs the seven angles through the CORDIC pipeline (two
-iterations a stage), and then steps through a fixed schedule that issues one
-operation a cycle to each of the four MAC lanes: load the accumulator from a
+``rrt_fk`` reads Q, runs the seven angles through the CORDIC pipeline (one
+iteration a stage, with iterations 0 and 1 together in the first stage and
+iteration 15 merged with the final negation, because two iterations a stage
+do not fit the slow-corner period), and then steps through a fixed schedule
+that issues one operation a cycle to each of the four MAC lanes: load the accumulator from a
 register-file operand, or add the rounded product of an operand and a
 coefficient (c, s, -s, the joint's constants or a sphere offset). Each lane
 writes its result back when the schedule marks the last term. The schedule is
@@ -342,8 +344,12 @@ unit has taken the previous pass.
 MAC lane
 ~~~~~~~~
 
-A lane has an operand stage, two multiply stages (two 16 x 8 partial products,
-then their sum and the rounding) and an accumulate stage with saturation.
+A lane has an operand stage, two multiply stages (Booth partial products
+compressed to carry-save form together with the rounding constant, then their
+carry-propagate sum and saturation) and an accumulate stage with saturation.
+The schedule folds the identity start of joint 0 exactly, so every lane count
+needs 399 operations. Pass 0 is ready 36 cycles after the start at two lanes
+(35 at one lane, 52 at four), and the last pass 144 cycles after it.
 
 Search unit
 ~~~~~~~~~~~
@@ -401,7 +407,9 @@ workload, and the pairs come from the status counter. The target is 1088 / L,
 544 at two lanes, which leaves 32 cycles of overhead for each full check.
 
 This implementation overlaps the kinematics of each pass with the previous
-pass, and runs the other steps of an iteration one after the other. The
+pass, and runs the other steps of an iteration one after the other. The 36
+cycles before pass 0 alone exceed the 32-cycle margin, so the target needs
+the kinematics to start speculatively, before the step and limit check end. The
 measured figure is given in the README with the run that produced it.
 
 Clocks, resets and scan

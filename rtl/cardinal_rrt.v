@@ -224,6 +224,7 @@ module cardinal_rrt #(
 
     rrt_regfile u_regfile (
         .clk         (clk_core),
+        .rst         (rst_core),
         .scan_enable (scan_enable),
         .raddr       (rf_raddr),
         .rdata       (rf_rdata),

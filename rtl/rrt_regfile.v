@@ -1,6 +1,7 @@
 // Forty-eight 16-bit operand entries in flops, six read ports and three write ports.
 module rrt_regfile (
     input  wire        clk,
+    input  wire        rst,            // gates the conflict assertion only
     input  wire        scan_enable,
     input  wire [35:0] raddr,          // port k at [6k+5:6k]
     output wire [95:0] rdata,          // port k at [16k+15:16k]
@@ -75,9 +76,11 @@ module rrt_regfile (
     // WRITE CONFLICTS
     // Two writes to one entry in a cycle are a sequencing fault upstream.
     always @(posedge clk) begin
-        assert (!(we[0] && we[1] && waddr0 == waddr1));
-        assert (!(we[0] && we[2] && waddr0 == waddr2));
-        assert (!(we[1] && we[2] && waddr1 == waddr2));
+        if (!rst) begin
+            assert (!(we[0] && we[1] && waddr0 == waddr1));
+            assert (!(we[0] && we[2] && waddr0 == waddr2));
+            assert (!(we[1] && we[2] && waddr1 == waddr2));
+        end
     end
 
 endmodule
