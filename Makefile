@@ -1,0 +1,111 @@
+# SETTINGS
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_HOME ?= /opt/orfs/flow
+
+# The RTL list comes from design.json, without the behavioural macro models.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))' 2>/dev/null || ls rtl/*.v)
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
+
+# FLOW
+WORK_HOME = $(CURDIR)/build/flow
+RESULTS = $(WORK_HOME)/results/asap7/cardinal_rrt/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin; flow/config.mk adds what synthesis alone avoids.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan global-place place
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-report PLACED=$(RESULTS)/3_place.odb
+
+# FLOW CHECKS
+# Each runs in the flow's own environment on the database that PLACED names.
+PLACED ?= $(RESULTS)/3_3_place_gp.odb
+RUN = $(ORFS) PLACED=$(abspath $(PLACED)) run
+
+.PHONY: flow-checks place-report early check-floorplan power-sources ci-place
+
+flow-checks:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=check_layout
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_func CHECK_MODE=func
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_shift CHECK_MODE=shift
+
+place-report:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+early:
+	signoff run signoff/cardinal_rrt.toml -D variant=$(FLOW_VARIANT) --early $(PLACED) \
+		--out $(WORK_HOME)/signoff-early/$(FLOW_VARIANT) -j $(NUM_CORES)
+
+check-floorplan:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		SYNTH=$(RESULTS)/1_synth.odb
+
+# Rewrites the [power] feed points of the sign-off configuration from the grid.
+power-sources: floorplan
+	DATABASE=$(RESULTS)/2_floorplan.odb CONFIG=signoff/cardinal_rrt.toml \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/power_sources.tcl
+
+# CI
+ci-place: global-place
+	$(MAKE) --no-print-directory flow-checks
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+# CLEAN
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(RESULTS) $(WORK_HOME)/reports/asap7/cardinal_rrt/$(FLOW_VARIANT) \
+		$(WORK_HOME)/logs/asap7/cardinal_rrt/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/cardinal_rrt/$(FLOW_VARIANT)
+
+# VERIFICATION
+SIGNOFF_OUT = build/signoff
+
+.PHONY: lock model-test bench function units test
+
+lock:
+	signoff lock
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	signoff run signoff/cardinal_rrt.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(NUM_CORES)
+
+# Bench, coverage and mutants; an open item listed in signoff/pending keeps the verdict at PARTIAL.
+function:
+	signoff run signoff/cardinal_rrt.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(NUM_CORES)
+
+units:
+	CASES=60 sh tests/fk/run.sh
+	bash tests/nn/run.sh
+	bash tests/units/run.sh
+
+# What CI runs: every check that needs no routed layout.
+test:
+	scripts/run_checks.sh \
+		lock "$(MAKE) --no-print-directory lock" \
+		model "$(MAKE) --no-print-directory model-test" \
+		units "$(MAKE) --no-print-directory units" \
+		function "$(MAKE) --no-print-directory function" \
+		placement "$(MAKE) --no-print-directory ci-place"

@@ -1,0 +1,86 @@
+set mode $::env(CHECK_MODE)
+set sdc $::env(PROJECT_DIR)/flow/cardinal_rrt_$mode.sdc
+if {[info exists ::env(CHECK_SDC)]} { set sdc $::env(CHECK_SDC) }
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PLACED)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The sign-off view holds scan by case analysis, unlike the flow's own.
+unset -nocomplain ::env(CARDINAL_SCAN_FREE)
+set failures 0
+
+# NAMES
+# Every object that the SDC names must exist.
+utl::teeStringBegin
+read_sdc $sdc
+set text [utl::teeStringEnd]
+foreach line [split $text \n] {
+    if {[string match "*not found*" $line]} {
+        puts "FAIL $mode: $line"
+        incr failures
+    }
+}
+
+# ENDPOINTS
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift mode the registers behind clock gates show up unconstrained. Those are
+# counted apart and left to sign-off, which times them.
+proc behind_clock_gate {pin} {
+    set block [ord::get_db_block]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    if {$inst eq "NULL"} { return 0 }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} { return 0 }
+    set net [$clock getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} { return 0 }
+        set net [[lindex [$driver getITerms] 0] getNet]
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return 0
+}
+
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose
+set text [utl::teeStringEnd]
+set gated 0
+set listing 0
+foreach line [split $text \n] {
+    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
+        set listing [string match "unconstrained endpoint*" $what]
+        if {!$listing} {
+            puts "FAIL $mode: $line"
+            incr failures
+        }
+        continue
+    }
+    if {!$listing || ![regexp {^\s+(\S+)$} $line -> pin]} continue
+    if {$mode eq "shift" && [behind_clock_gate $pin]} {
+        incr gated
+    } else {
+        puts "FAIL $mode: unconstrained endpoint $pin"
+        incr failures
+    }
+}
+if {$gated} {
+    puts "NOTE $mode: $gated endpoints behind clock gates with SE held high are left to sign-off"
+}
+
+if {$failures} {
+    utl::error FLW 910 "$mode: $failures constraint problems"
+}
+puts "CHECK constraints $mode: clean"

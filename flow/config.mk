@@ -1,0 +1,97 @@
+# DESIGN
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = cardinal_rrt
+export DESIGN_NICKNAME = cardinal_rrt
+export PLATFORM = asap7
+
+export FLOW_VARIANT ?= base
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+
+# The root Makefile passes the RTL list from design.json.
+export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.v)
+
+export SDC_FILE = $(FLOW_DIR)/cardinal_rrt_func.sdc
+export CARDINAL_SDC = $(SDC_FILE)
+
+# The flow times the functional constraints with scan_enable and scan_mode
+# free, so that repair also sees shift and bypass paths. Sign-off holds them
+# per mode.
+export CARDINAL_SCAN_FREE = 1
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# Every module keeps its boundary, so register and instance names survive for
+# the equivalence check and the synchronizers stay recognisable by path.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export POST_SYNTH_TCL = $(FLOW_DIR)/stage_end.tcl
+
+# The kinematics schedule is a constant table (128 x 99 bits) that Yosys infers
+# as a ROM before mapping it to gates. Real storage is in the SRAM macros.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Yosys maps to LVT and RVT only, leaving SLVT to timing repair, and never to
+# scan flops, which come in after the floorplan.
+ifneq ($(filter do-yosys do-yosys-canonicalize,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += SDF* *_ASAP7_75t_SL
+endif
+
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 0.52
+export CORE_ASPECT = 1.25
+export CORE_MARGIN_UM = 2.16
+export KEEPOUT_UM = 20
+export SYNC_MODULES = rrt_sync
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stage_end.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/stage_end.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/stage_end.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# STAGE INPUTS THAT ORFS DOES NOT TRACK
+RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(RESULTS)/1_synth.odb: $(FLOW_DIR)/stage_end.tcl $(FLOW_DIR)/cardinal_rrt_common.sdc
+$(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/flow_util.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/flow_util.tcl
+$(RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_DIR)/flow_util.tcl
+$(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/stage_end.tcl
+$(RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
