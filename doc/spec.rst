@@ -407,9 +407,22 @@ workload, and the pairs come from the status counter. The target is 1088 / L,
 544 at two lanes, which leaves 32 cycles of overhead for each full check.
 
 This implementation overlaps the kinematics of each pass with the previous
-pass, and runs the other steps of an iteration one after the other. The 36
-cycles before pass 0 alone exceed the 32-cycle margin, so the target needs
-the kinematics to start speculatively, before the step and limit check end. The
+pass, and overlaps two things across validations:
+
+* The kinematics and the check start five cycles into the step, once the
+  step has written the first angles, and are stopped if the limit check
+  fails or the step is zero (or reaches the target in a connect).
+* In a connect, the next step from Q toward the target runs during Q's
+  check, once the kinematics has read Q's angles, and the next step's
+  kinematics starts as soon as the unit is free. A valid Q is then inserted
+  and followed at once by a check whose first pass is ready. A hit on Q
+  stops both. The step's reads of ports 4 and 5 hold the check's sphere
+  loading off for ten cycles.
+
+The sample, the searches, the node loads and the extend's first kinematics
+pass still run one after another, and the 36 cycles before pass 0 of an
+extend alone exceed the 32-cycle margin, so the measured figure is above the
+target. The
 measured figure is given in the README with the run that produced it.
 
 Clocks, resets and scan

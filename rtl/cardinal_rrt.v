@@ -326,6 +326,12 @@ module cardinal_rrt #(
     // KINEMATICS
     wire        fk_start;
     wire        fk_abort;
+    wire        seq_fk_abort;
+    wire        check_fk_abort;
+    wire        check_abort;
+    wire        check_busy;
+    wire        check_hold;
+    wire        check_loading;
     wire        fk_busy;
     wire [23:0] fk_raddr;
     wire [1:0]  fk_we;
@@ -361,6 +367,9 @@ module cardinal_rrt #(
     );
 
     // COLLISION
+    // Either the first hit or the sequencer's abort of an early check stops the kinematics.
+    assign fk_abort = check_fk_abort | seq_fk_abort;
+
     wire        check_start;
     wire [11:0] check_raddr;
     wire        check_obs_ce;
@@ -377,18 +386,22 @@ module cardinal_rrt #(
         .rst        (rst_core),
         .scan_enable (scan_enable),
         .start      (check_start),
+        .abort      (check_abort),
+        .hold       (check_hold),
+        .loading_now (check_loading),
         .obs_count  (obs_count),
         .sphere_r   (sphere_r),
         .pass_ready (pass_ready),
         .pass_index (pass_index),
         .pass_taken (pass_taken),
-        .fk_abort   (fk_abort),
+        .fk_abort   (check_fk_abort),
         .rf_raddr   (check_raddr),
         .rf_rdata   (rf_rdata[95:64]),
         .obs_ce     (check_obs_ce),
         .obs_addr   (check_obs_addr),
         .obs_rdata  (obs_rdata),
         .done       (check_done),
+        .busy       (check_busy),
         .hit        (check_hit),
         .pairs      (check_pairs)
     );
@@ -441,8 +454,14 @@ module cardinal_rrt #(
         .step_in_limits  (step_in_limits),
         .q_config        (q_config),
         .fk_start        (fk_start),
+        .fk_abort        (seq_fk_abort),
         .fk_busy         (fk_busy),
         .check_start     (check_start),
+        .check_abort     (check_abort),
+        .check_busy      (check_busy),
+        .check_hit_now   (check_fk_abort),
+        .check_hold      (check_hold),
+        .check_loading   (check_loading),
         .check_done      (check_done),
         .check_hit       (check_hit),
         .check_pairs     (check_pairs),

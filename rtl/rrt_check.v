@@ -6,6 +6,9 @@ module rrt_check #(
     input  wire         rst,
     input  wire         scan_enable,
     input  wire         start,          // pulse; kinematics starts in the same cycle
+    input  wire         abort,          // pulse; ends a check without done
+    input  wire         hold,           // no sphere load may begin
+    output wire         loading_now,
     input  wire [7:0]   obs_count,      // 1..128 while a check runs
     input  wire [255:0] sphere_r,
     input  wire         pass_ready,
@@ -18,6 +21,7 @@ module rrt_check #(
     output wire [6:0]   obs_addr,
     input  wire [63:0]  obs_rdata,
     output reg          done,
+    output wire         busy,
     output reg          hit,
     output reg  [11:0]  pairs           // pairs tested by this check
 );
@@ -54,6 +58,9 @@ module rrt_check #(
         .gclk        (lane_clk)
     );
 
+    assign busy        = running;
+    assign loading_now = loading || load_capture;
+
     // SPHERE REGISTERS
     reg [16*WORDS-1:0] next_centre;
     reg [16*LANES-1:0] next_radius;
@@ -61,7 +68,7 @@ module rrt_check #(
     reg [16*LANES-1:0] active_radius;
 
     // SPHERE LOADING
-    wire load_begin = running && !found && !loading && !next_full && !load_capture &&
+    wire load_begin = running && !found && !loading && !next_full && !load_capture && !hold &&
                       pass_ready && (pass_index == load_pass[3:0]) && (load_pass < PASSES);
     wire load_active = load_begin || loading;
     wire [3:0] load_index = load_begin ? 4'd0 : load_step;
@@ -234,7 +241,14 @@ module rrt_check #(
                 fk_abort  <= 1'b1;
             end
 
-            if (running && (found || ended) && !first_hit && tag_valid == {DEPTH{1'b0}}) begin
+            if (abort) begin
+                running   <= 1'b0;
+                found     <= 1'b0;
+                ended     <= 1'b0;
+                streaming <= 1'b0;
+                loading   <= 1'b0;
+                next_full <= 1'b0;
+            end else if (running && (found || ended) && !first_hit && tag_valid == {DEPTH{1'b0}}) begin
                 running <= 1'b0;
                 done    <= 1'b1;
                 if (!found)

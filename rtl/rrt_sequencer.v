@@ -42,8 +42,14 @@ module rrt_sequencer (
 
     // kinematics and collision
     output reg           fk_start,
+    output reg           fk_abort,
     input  wire          fk_busy,
     output reg           check_start,
+    output reg           check_abort,
+    input  wire          check_busy,
+    input  wire          check_hit_now,     // first hit seen, ahead of done
+    output reg           check_hold,        // keeps the check off ports 4 and 5
+    input  wire          check_loading,
     input  wire          check_done,
     input  wire          check_hit,
     input  wire [11:0]   check_pairs,
@@ -141,6 +147,8 @@ module rrt_sequencer (
     localparam [5:0] S_INSERT_DONE    = 6'd42;
     localparam [5:0] S_SEARCH_WAIT    = 6'd43;
     localparam [5:0] S_STEP_WAIT      = 6'd44;
+    localparam [5:0] S_ABORT          = 6'd45;
+    localparam [5:0] S_ABORT_WAIT     = 6'd46;
 
     reg [5:0]   state;
     reg [5:0]   return_state;
@@ -159,6 +167,18 @@ module rrt_sequencer (
     reg  [8:0]   index_walk;
     reg          valid;
     reg          check_hit_q;
+    reg          early_check;           // kinematics and check started during the step
+    reg  [2:0]   step_cycles;
+    reg  [5:0]   abort_next;
+
+    // NEXT CONNECT STEP, RUN DURING THE CURRENT CHECK
+    reg  [111:0] q_hold;                // Q under validation
+    reg          next_step;             // the next step has been started
+    reg          next_step_done;
+    reg          next_fk;               // kinematics of the next step started
+    reg          hit_seen;
+    reg  [3:0]   fk_age;
+    reg  [3:0]   hold_count;
 
     // SUBROUTINE ARGUMENTS
     reg  [111:0] cfg_stage;
@@ -190,7 +210,7 @@ module rrt_sequencer (
     assign nn_node_count = nn_tree ? count_goal : count_start;
     assign nn_occupied   = nn_tree ? occupied_goal : occupied_start;
     assign searching     = (state == S_SEARCH_WAIT);
-    assign stepping      = (state == S_STEP_WAIT);
+    assign stepping      = (state == S_STEP_WAIT) || (check_hold && next_step);
 
     // CONFIGURATION WRITES THROUGH PORT 2
     assign rf_we    = (state == S_CFG_WRITE);
@@ -200,7 +220,7 @@ module rrt_sequencer (
     // BUCKETS
     wire [7:0]   start_bucket = {start_cfg[15:13], start_cfg[31:29], start_cfg[47:46]};
     wire [7:0]   goal_bucket  = {goal_cfg[15:13], goal_cfg[31:29], goal_cfg[47:46]};
-    wire [7:0]   q_bucket     = {q_config[15:13], q_config[31:29], q_config[47:46]};
+    wire [7:0]   q_bucket     = {q_hold[15:13], q_hold[31:29], q_hold[47:46]};
     wire [255:0] access_occ   = access_tree ? occupied_goal : occupied_start;
     wire [9:0]   access_count = access_tree ? count_goal : count_start;
 
@@ -369,7 +389,7 @@ module rrt_sequencer (
         if (state == S_ROOT_WRITE)
             node_wdata = {16'd0, goal_cfg, 16'd0, start_cfg};
         else
-            node_wdata = {2{7'd0, insert_parent, q_config}};
+            node_wdata = {2{7'd0, insert_parent, q_hold}};
     end
 
     // OCCUPIED VECTORS
@@ -410,7 +430,19 @@ module rrt_sequencer (
             step_copy       <= 1'b0;
             step_node_base  <= BASE_M;
             fk_start        <= 1'b0;
+            fk_abort        <= 1'b0;
             check_start     <= 1'b0;
+            check_abort     <= 1'b0;
+            early_check     <= 1'b0;
+            step_cycles     <= 3'd0;
+            next_step       <= 1'b0;
+            next_step_done  <= 1'b0;
+            next_fk         <= 1'b0;
+            hit_seen        <= 1'b0;
+            fk_age          <= 4'd0;
+            hold_count      <= 4'd0;
+            check_hold      <= 1'b0;
+            abort_next      <= S_IDLE;
             beat_valid      <= 1'b0;
             query_end       <= 1'b0;
             outcome         <= 3'd0;
@@ -429,9 +461,33 @@ module rrt_sequencer (
             nn_start        <= 1'b0;
             step_start      <= 1'b0;
             fk_start        <= 1'b0;
+            fk_abort        <= 1'b0;
             check_start     <= 1'b0;
+            check_abort     <= 1'b0;
             beat_valid      <= 1'b0;
             query_end       <= 1'b0;
+
+            if (fk_start)
+                fk_age <= 4'd0;
+            else if (fk_age != 4'd15)
+                fk_age <= fk_age + 4'd1;
+
+            if (check_hit_now)
+                hit_seen <= 1'b1;
+
+            if (next_step && step_done)
+                next_step_done <= 1'b1;
+
+            // The check waits while the early step reads ports 4 and 5, and
+            // a hold whose step never started is dropped with the check.
+            if (check_hold && next_step) begin
+                if (hold_count == 4'd0)
+                    check_hold <= 1'b0;
+                else
+                    hold_count <= hold_count - 4'd1;
+            end else if (check_hold && state != S_CHECK_WAIT) begin
+                check_hold <= 1'b0;
+            end
 
             case (state)
                 S_IDLE: begin
@@ -465,6 +521,8 @@ module rrt_sequencer (
                 end
 
                 S_ROOT_STEP: begin
+                    step_cycles    <= 3'd0;
+                    early_check    <= 1'b0;
                     step_start     <= 1'b1;
                     step_copy      <= 1'b1;
                     step_node_base <= BASE_M;
@@ -532,6 +590,8 @@ module rrt_sequencer (
                 end
 
                 S_EXT_STEP: begin
+                    step_cycles    <= 3'd0;
+                    early_check    <= 1'b0;
                     step_start     <= 1'b1;
                     step_copy      <= 1'b0;
                     step_node_base <= BASE_M;
@@ -541,7 +601,8 @@ module rrt_sequencer (
 
                 S_EXT_STEPPED: begin
                     if (step_zero) begin
-                        state <= S_ITER_END;
+                        abort_next <= S_ITER_END;
+                        state      <= early_check ? S_ABORT : S_ITER_END;
                     end else begin
                         after_write <= S_EXT_VALID;
                         state       <= S_VALIDATE;
@@ -565,7 +626,7 @@ module rrt_sequencer (
                         outcome <= OUT_TREE_FULL;
                         state   <= S_END;
                     end else begin
-                        cfg_stage   <= q_config;
+                        cfg_stage   <= q_hold;
                         write_base  <= BASE_T;
                         write_joint <= 3'd0;
                         after_write <= S_CONN_SEARCH;
@@ -594,6 +655,8 @@ module rrt_sequencer (
                 end
 
                 S_CONN_STEP: begin
+                    step_cycles    <= 3'd0;
+                    early_check    <= 1'b0;
                     step_start   <= 1'b1;
                     step_copy    <= 1'b0;
                     return_state <= S_CONN_STEPPED;
@@ -602,7 +665,8 @@ module rrt_sequencer (
 
                 S_CONN_STEPPED: begin
                     if (step_reaches) begin
-                        state <= S_JOIN;
+                        abort_next <= S_JOIN;
+                        state      <= early_check ? S_ABORT : S_JOIN;
                     end else begin
                         after_write <= S_CONN_VALID;
                         state       <= S_VALIDATE;
@@ -622,12 +686,30 @@ module rrt_sequencer (
 
                 S_CONN_INSERTED: begin
                     index_m <= new_index;
-                    if ((active_tree ? count_start : count_goal) == 10'd512) begin
-                        outcome <= OUT_TREE_FULL;
-                        state   <= S_END;
-                    end else begin
+                    if (next_step && !next_step_done) begin
+                        state <= S_CONN_INSERTED;
+                    end else if ((active_tree ? count_start : count_goal) == 10'd512) begin
+                        outcome    <= OUT_TREE_FULL;
+                        abort_next <= S_END;
+                        state      <= next_fk ? S_ABORT : S_END;
+                    end else if (!next_step) begin
                         step_node_base <= BASE_Q;
                         state          <= S_CONN_STEP;
+                    end else if (step_reaches) begin
+                        abort_next <= S_JOIN;
+                        state      <= next_fk ? S_ABORT : S_JOIN;
+                    end else if (next_fk) begin
+                        q_hold         <= q_config;
+                        next_step      <= 1'b0;
+                        next_step_done <= 1'b0;
+                        next_fk        <= 1'b0;
+                        hit_seen       <= 1'b0;
+                        check_start    <= 1'b1;
+                        after_write    <= S_CONN_VALID;
+                        state          <= S_CHECK_WAIT;
+                    end else begin
+                        after_write <= S_CONN_VALID;
+                        state       <= S_VALIDATE;
                     end
                 end
 
@@ -772,16 +854,47 @@ module rrt_sequencer (
                 end
 
                 // SUBROUTINE: STEP
+                // The step writes joint j of Q six cycles after reading it, and
+                // the kinematics reads joint j two cycles after its start, so a
+                // start five cycles into the step never reads a stale angle.
                 S_STEP_WAIT: begin
+                    if (step_cycles != 3'd7)
+                        step_cycles <= step_cycles + 3'd1;
+                    if (step_cycles == 3'd4 && obs_count != 8'd0 && !fk_busy && !check_busy) begin
+                        fk_start    <= 1'b1;
+                        check_start <= 1'b1;
+                        early_check <= 1'b1;
+                    end
                     if (step_done)
                         state <= return_state;
                 end
 
+                // SUBROUTINE: STOP AN EARLY CHECK, THEN GO TO abort_next
+                S_ABORT: begin
+                    fk_abort    <= 1'b1;
+                    check_abort <= 1'b1;
+                    early_check <= 1'b0;
+                    state       <= S_ABORT_WAIT;
+                end
+
+                S_ABORT_WAIT: begin
+                    if (!fk_busy && !check_busy && !fk_abort && !check_abort)
+                        state <= abort_next;
+                end
+
                 // SUBROUTINE: VALIDATE Q, THEN GO TO after_write
                 S_VALIDATE: begin
+                    q_hold         <= q_config;
+                    next_step      <= 1'b0;
+                    next_step_done <= 1'b0;
+                    next_fk        <= 1'b0;
+                    hit_seen       <= 1'b0;
                     if (!step_in_limits) begin
-                        valid <= 1'b0;
-                        state <= after_write;
+                        valid      <= 1'b0;
+                        abort_next <= after_write;
+                        state      <= early_check ? S_ABORT : after_write;
+                    end else if (early_check) begin
+                        state <= S_CHECK_WAIT;
                     end else if (obs_count == 8'd0) begin
                         valid <= 1'b1;
                         state <= after_write;
@@ -792,7 +905,29 @@ module rrt_sequencer (
                     end
                 end
 
+                // In a connect, the next step from Q toward the target runs once
+                // the kinematics has read Q, and its kinematics starts once the
+                // unit is free, so a valid Q is followed by a check with its
+                // first pass ready. A hit discards both.
                 S_CHECK_WAIT: begin
+                    if (after_write == S_CONN_VALID && !next_step && !hit_seen && fk_age >= 4'd10) begin
+                        if (!check_hold) begin
+                            check_hold <= 1'b1;
+                            hold_count <= 4'd9;
+                        end else if (!check_loading) begin
+                            step_start     <= 1'b1;
+                            step_copy      <= 1'b0;
+                            step_node_base <= BASE_Q;
+                            next_step      <= 1'b1;
+                        end
+                    end
+
+                    if (next_step_done && !next_fk && !hit_seen && !check_hit_now && !fk_busy && !fk_start &&
+                        step_in_limits && !step_reaches && obs_count != 8'd0) begin
+                        fk_start <= 1'b1;
+                        next_fk  <= 1'b1;
+                    end
+
                     if (check_done) begin
                         check_hit_q <= check_hit;
                         pairs       <= pairs + {20'd0, check_pairs};
@@ -800,8 +935,21 @@ module rrt_sequencer (
                     end
                 end
 
+                // A hit can meet the start of the next step's kinematics in one
+                // cycle, so that kinematics is always stopped here on a hit.
                 S_FK_WAIT: begin
-                    if (!fk_busy && !fk_start) begin
+                    if (next_fk && !check_hit_q) begin
+                        early_check <= 1'b0;
+                        valid       <= 1'b1;
+                        state       <= after_write;
+                    end else if (next_fk) begin
+                        early_check <= 1'b0;
+                        next_fk     <= 1'b0;
+                        valid       <= 1'b0;
+                        abort_next  <= after_write;
+                        state       <= S_ABORT;
+                    end else if (!fk_busy && !fk_start) begin
+                        early_check <= 1'b0;
                         valid <= !check_hit_q;
                         state <= after_write;
                     end
