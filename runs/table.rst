@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at SS with 5% OCV
+for setup and at FF for hold, in ps; area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - 001 trial synthesis, 1 lane
+     - d49623e
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,316
+   * - 001 trial synthesis, 2 lanes
+     - d49623e
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 12,030
+   * - 001 trial synthesis, 4 lanes
+     - d49623e
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,480
+   * - 002 mutant baseline
+     - 5207433
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 003 first placement
+     - 0c7a889
+     - detailed placement
+     - +16.2
+     - 0
+     - -10.9
+     -
+     -
+     - 12,671
