@@ -355,7 +355,13 @@ Search unit
 ~~~~~~~~~~~
 
 The lookup follows the table below: 10 cycles from the register-file read of
-the key to the first compared distance, against a budget of 11.
+the key to the first compared distance when the key's bucket is occupied, 11
+when only its neighbours are, and 8 for a scan, against a budget of 11. A
+33-bit carry-propagate add does not fit one stage, so the distance stays in
+two carry-save rows, exact, and every compare takes the sign of their
+difference. The search presents the key's addresses in the cycle of its start
+pulse, and uses port 3 for three cycles and ports 4 and 5 for two. An
+assertion in ``rrt_nn`` checks the cycle of the first compare.
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +380,12 @@ the key to the first compared distance, against a budget of 11.
      - node macro read into the candidate register
    * - 6
      - seven wrapped differences
-   * - 7, 8
-     - seven squares
+   * - 7
+     - seven squares, each as two carry-save rows
+   * - 8
+     - the fourteen rows reduced to two
    * - 9
-     - sum to 34 bits
+     - the two lanes compared and the nearer kept
    * - 10
      - compare with the running minimum
 

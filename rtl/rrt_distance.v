@@ -106,14 +106,14 @@ module rrt_distance (
         input [43:0] d;
         reg [87:0] first;
         reg [87:0] second;
-        reg [43:0] low;
-        reg [43:0] high;
+        reg [43:0] sum_row;
+        reg [43:0] carry_row;
         begin
             first = compress(a, b, ~c);
             second = compress(first[43:0], first[87:44] | 44'd1, ~d);
-            low = second[43:0];
-            high = second[87:44] | 44'd1;
-            less = low[43] ^ high[43] ^ (low[42:0] > ~high[42:0]);
+            sum_row = second[43:0];
+            carry_row = second[87:44] | 44'd1;
+            less = sum_row[43] ^ carry_row[43] ^ (sum_row[42:0] > ~carry_row[42:0]);
         end
     endfunction
 
@@ -127,7 +127,7 @@ module rrt_distance (
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
             reg  [111:0] node;
-            reg  [167:0] diff;          // per joint: low byte, then high bytes for either borrow
+            reg  [167:0] diff;          // per joint: low byte, borrow, sign, high byte without and with borrow
             reg  [433:0] square;        // two carry-save rows of 31 bits per joint
             reg  [65:0]  total;         // two carry-save rows of 33 bits
             wire [167:0] diff_next;
@@ -159,13 +159,15 @@ module rrt_distance (
 
                 // folded square, row i = m[i] * (4 * (m >> (i + 1)) + 1) << 2i, with rows i and
                 // i + 8 sharing one row because they never overlap, and 2m + 1 for a negative d
+                wire [43:0] wide = {29'd0, magnitude};
+
                 for (bit_pair = 0; bit_pair < 8; bit_pair = bit_pair + 1) begin : g_row
-                    wire [43:0] low_part = {27'd0, magnitude >> (bit_pair + 1), 2'b01};
+                    wire [43:0] low_part = ((wide >> (bit_pair + 1)) << 2) | 44'd1;
                     wire [43:0] low_row = magnitude[bit_pair] ? low_part << (2 * bit_pair) : 44'd0;
                     wire [43:0] high_row;
 
                     if (bit_pair < 7) begin : g_high
-                        wire [43:0] high_part = {27'd0, magnitude >> (bit_pair + 9), 2'b01};
+                        wire [43:0] high_part = ((wide >> (bit_pair + 9)) << 2) | 44'd1;
 
                         assign high_row = magnitude[bit_pair + 8] ? high_part << (2 * bit_pair + 16) : 44'd0;
                     end else begin : g_none
