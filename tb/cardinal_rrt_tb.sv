@@ -35,13 +35,16 @@ module cardinal_rrt_tb;
   localparam logic [7:0] OP_MEASURE    = 8'h16;
   localparam logic [7:0] OP_FIGURE     = 8'h17;
   localparam logic [7:0] OP_RANDOM     = 8'h18;
+  localparam logic [7:0] OP_HELD_RESET = 8'h19;
 
   // REGISTERS
+  localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_CONTROL   = 12'h004;
   localparam logic [11:0] ADDR_IRQ       = 12'h00C;
   localparam logic [11:0] ADDR_OBS_CLEAR = 12'h010;
   localparam logic [11:0] ADDR_PAIRS     = 12'h038;
 
+  localparam logic [31:0] ID_VALUE = 32'h43525254;
   localparam logic [127:0] GOAL_BEAT = 128'h1 << 112;
   localparam int STREAM_DEPTH = 65536;
   localparam int REG_TIMEOUT = 500;      // clk_reg cycles for reg_ack to answer
@@ -49,7 +52,7 @@ module cardinal_rrt_tb;
   localparam int MAX_SHOWN = 40;
   localparam int MAX_ERRORS = 200;
 
-  localparam int M_IDLE = 0, M_GAP = 1, M_REQ = 2, M_RELEASE = 3;
+  localparam int M_IDLE = 0, M_GAP = 1, M_REQ = 2, M_RELEASE = 3, M_HOLD = 4;
   localparam int ACCESS_OK = 0, ACCESS_ABORTED = 1, ACCESS_TIMEOUT = 2;
 
   // PORTS
@@ -136,12 +139,13 @@ module cardinal_rrt_tb;
   // expected results
   logic [127:0] path_q[$];
   int           query_length_q[$];
+  int           query_limit_q[$];        // core cycles from the goal beat to done_irq, 0 for no limit
   logic [15:0]  limit_lower [7];
   logic [15:0]  limit_upper [7];
 
   // query tracking
   bit           start_held, query_open, goal_previous, in_path, measured;
-  int           current_length, current_beats;
+  int           current_length, current_beats, current_limit;
   longint       goal_cycle, last_beat_cycle;
   int           begun, done_rises, done_waited, aborted, dropped, beats_checked;
   bit           run_allowed, irq_clear_seen;
@@ -161,6 +165,7 @@ module cardinal_rrt_tb;
   bit           access_query_start, access_query_end;
   int           master_state, master_gap, master_wait;
   int           reg_low, core_low_reg, since_reset_reg;
+  bit           hold_request;            // keep reg_req high after reg_ack until the ack falls
   bit           ack_previous, req_previous, write_previous;
   logic [31:0]  rdata_previous;
   int           reads_checked, reads_zeroed, reads_aborted, writes_done;
@@ -174,6 +179,8 @@ module cardinal_rrt_tb;
   longint       core_release_ps;
   int           resets_applied;
   int           phase_count [4];         // {reg_req, reg_ack} when a reset was applied
+  int           held_edges [2][4];       // by scan_mode: edges to reg_ack, task_ready, obs_ready low, obs_ready high
+  bit           held_measured [2];
 
   // validate_cycles
   bit           measuring;
@@ -318,6 +325,7 @@ module cardinal_rrt_tb;
       obs_with_goal_q.delete();
       path_q.delete();
       query_length_q.delete();
+      query_limit_q.delete();
       start_held = 1'b0;
       query_open = 1'b0;
       goal_previous = 1'b0;
@@ -367,8 +375,10 @@ module cardinal_rrt_tb;
         if (query_length_q.size() == 0) begin
           fail("a query began that the stream did not declare");
           current_length = 0;
+          current_limit = 0;
         end else begin
           current_length = query_length_q.pop_front();
+          current_limit = query_limit_q.pop_front();
         end
         query_open = 1'b1;
         current_beats = 0;
@@ -409,6 +419,9 @@ module cardinal_rrt_tb;
         end else begin
           if (current_beats != current_length)
             fail($sformatf("done_irq rose after %0d of %0d path beats", current_beats, current_length));
+          if (current_limit > 0 && cycle - 1 - goal_cycle > longint'(current_limit))
+            fail($sformatf("done_irq rose %0d core cycles after the goal beat, limit %0d", cycle - 1 - goal_cycle,
+                           current_limit));
           if (measured) begin
             busy_sum += (current_length > 0 ? last_beat_cycle : cycle - 1) - goal_cycle;
             measured_queries++;
@@ -540,7 +553,10 @@ module cardinal_rrt_tb;
           end
         end
         M_REQ: begin
-          if (reg_ack) begin
+          if (reg_ack && hold_request) begin
+            access_rdata = reg_rdata;
+            master_state = M_HOLD;
+          end else if (reg_ack) begin
             access_rdata = reg_rdata;
             reg_req <= 1'b0;
             master_state = M_RELEASE;
@@ -553,6 +569,13 @@ module cardinal_rrt_tb;
             master_wait = 0;
           end else begin
             master_wait++;
+          end
+        end
+        M_HOLD: begin
+          if (!reg_ack) begin
+            reg_req <= 1'b0;
+            master_state = M_RELEASE;
+            master_wait = 0;
           end
         end
         M_RELEASE: begin
@@ -708,6 +731,89 @@ module cardinal_rrt_tb;
     if (!on_access) wait (reset_kind == 0);
   endtask
 
+  // HELD RESET
+  // A read is held acknowledged while the core reset pin falls, and the edges
+  // from each pin change to the outputs that follow it are counted. In
+  // scan_mode every count must be two fewer, because the two synchronizer
+  // stages are bypassed.
+  task automatic held_reset(input bit mode);
+    string what [4] = '{"reg_ack low", "task_ready low", "obs_ready low", "obs_ready high"};
+    int edges [4];
+    longint fall_ps;
+    hold_request = 1'b1;
+    access_write = 1'b0;
+    access_addr = ADDR_ID;
+    access_wdata = '0;
+    access_wanted++;
+    while (master_state != M_HOLD && access_served != access_wanted) @(posedge clk_reg);
+    if (master_state != M_HOLD) begin
+      fail("the held read was not acknowledged");
+      hold_request = 1'b0;
+      return;
+    end
+    @(posedge clk_reg);
+    #0.5;
+    scan_mode = mode;
+    repeat (4) @(posedge clk_core);
+    if (!reg_ack || !task_ready || !obs_ready)
+      fail($sformatf("before the held reset: reg_ack %b task_ready %b obs_ready %b, all expected high",
+                     reg_ack, task_ready, obs_ready));
+
+    #0.1;
+    while (on_edge(now_ps())) #0.001;
+    phase_count[{reg_req, reg_ack}]++;
+    rst_core_n = 1'b0;
+    core_epoch++;
+    fall_ps = now_ps();
+    edges = '{0, 0, 0, 0};
+    fork
+      for (int n = 1; n <= 12 && edges[0] == 0; n++) begin
+        @(posedge clk_reg);
+        @(negedge clk_reg);
+        if (!reg_ack) edges[0] = n;
+      end
+      for (int n = 1; n <= 24 && (edges[1] == 0 || edges[2] == 0); n++) begin
+        @(posedge clk_core);
+        @(negedge clk_core);
+        if (edges[1] == 0 && !task_ready) edges[1] = n;
+        if (edges[2] == 0 && !obs_ready) edges[2] = n;
+      end
+    join
+    if (now_ps() < fall_ps + min_core_ps) #(real'(fall_ps + min_core_ps - now_ps()) / 1000.0);
+    while (on_edge(now_ps())) #0.001;
+    rst_core_n = 1'b1;
+    core_release_ps = now_ps();
+    resets_applied++;
+    for (int n = 1; n <= 24 && edges[3] == 0; n++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      if (obs_ready) edges[3] = n;
+    end
+
+    for (int n = 0; n < REG_TIMEOUT && access_served != access_wanted; n++) @(posedge clk_reg);
+    if (access_served != access_wanted) fail("reg_ack of the held read did not fall after the core reset");
+    while (access_served != access_wanted) @(posedge clk_reg);
+    hold_request = 1'b0;
+    if (access_rdata != ID_VALUE) fail($sformatf("held read of ID returned %08h", access_rdata));
+    repeat (4) @(posedge clk_reg);
+    #0.5;
+    scan_mode = 1'b0;
+
+    note($sformatf({"held core reset, scan_mode %0d: reg_ack low after %0d clk_reg edges, task_ready and ",
+                    "obs_ready low after %0d and %0d clk_core edges, obs_ready high %0d after the release"},
+                   mode, edges[0], edges[1], edges[2], edges[3]));
+    if (edges[0] == 0 || edges[1] == 0 || edges[2] == 0 || edges[3] == 0)
+      fail("an output did not follow the held core reset");
+    held_edges[mode] = edges;
+    held_measured[mode] = 1'b1;
+    if (mode && held_measured[0]) begin
+      for (int i = 0; i < 4; i++)
+        if (held_edges[1][i] != held_edges[0][i] - 2)
+          fail($sformatf("%s %0d edges after the reset pin in scan_mode and %0d without, expected two fewer",
+                         what[i], held_edges[1][i], held_edges[0][i]));
+    end
+  endtask
+
   // REPORT
   task automatic report();
     if (finished) return;
@@ -796,7 +902,10 @@ module cardinal_rrt_tb;
             obs_q.push_back(data[63:0]);
             obs_with_goal_q.push_back(arg[0]);
           end
-          OP_QUERY: query_length_q.push_back(int'(data[10:0]));
+          OP_QUERY: begin
+            query_length_q.push_back(int'(data[10:0]));
+            query_limit_q.push_back(int'(data[47:32]));
+          end
           OP_PATH: path_q.push_back(data);
           OP_WAIT_DONE: begin
             wait_core(0, int'(arg), done_waited + 1);
@@ -834,6 +943,7 @@ module cardinal_rrt_tb;
                            measured_queries, pairs_sum));
             $display("FIGURE validate_cycles %0d", figure);
           end
+          OP_HELD_RESET: held_reset(arg[0]);
           OP_RANDOM: begin
             if (armed) fail("random stimulus is only allowed before the first reset");
             random_until = cycle + longint'(arg);

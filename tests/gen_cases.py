@@ -8,6 +8,7 @@
 # Register accesses are issued on clk_reg, everything else counts clk_core.
 
 import glob
+import math
 import os
 import sys
 
@@ -30,7 +31,8 @@ OP_READ = 0x04         # arg as WRITE; data 31:0 expected, 63:32 mask
 OP_READ_EITHER = 0x05  # arg address; data 31:0 first, 63:32 second accepted value, 95:64 mask
 OP_TASK = 0x06         # arg repeat count (0 is 1); data task beat
 OP_OBS = 0x07          # arg 0 plain, 1 offered only in the cycle a goal beat is taken; data 63:0 beat
-OP_QUERY = 0x08        # arg outcome; data 10:0 path length; the next query to begin
+OP_QUERY = 0x08        # arg outcome; data 10:0 path length, 47:32 most core cycles from the goal beat
+                       # to done_irq (0 for no limit); the next query to begin
 OP_PATH = 0x09         # data expected path beat
 OP_WAIT_DONE = 0x0A    # arg timeout (core cycles); wait for the next rise of done_irq
 OP_WAIT_TASKS = 0x0B   # arg timeout; wait until every queued task beat is taken
@@ -49,6 +51,7 @@ OP_LIMIT = 0x15        # arg joint; data 15:0 lower, 31:16 upper, checked on eve
 OP_MEASURE = 0x16      # arg 1 counts the next queries towards validate_cycles, 0 stops
 OP_FIGURE = 0x17       # print FIGURE validate_cycles
 OP_RANDOM = 0x18       # arg core cycles of random port activity, before the first reset only
+OP_HELD_RESET = 0x19   # arg scan_mode; minimum core reset with a read's reg_req held, edges to each output counted
 
 # REGISTERS
 
@@ -104,6 +107,9 @@ class Random:
 
     def between(self, low, high):
         return low + self.below(high - low + 1)
+
+    def sign(self, value):
+        return value if self.below(2) else -value
 
 
 # ARM
@@ -380,6 +386,10 @@ class Stream:
         for j in range(7):
             self.op(OP_LIMIT, j, (scene.lower[j] & 0xFFFF) | (scene.upper[j] & 0xFFFF) << 16)
 
+    def held_reset(self, scan_mode):
+        self.op(OP_HELD_RESET, scan_mode)
+        self.cycles += 80
+
     # waits
 
     def wait_tasks(self, timeout=20000):
@@ -448,10 +458,26 @@ def load_scene(st, scene, run=True, readback=False, clear_first=False):
         st.write(CONTROL, 1)
 
 
-def expect(st, scene, start, goal):
+def change_scene(st, old, new):
+    """Writes only the registers that differ, and reloads the obstacles if they differ."""
+    before = dict(model.register_writes(old))
+    for addr, value in model.register_writes(new):
+        if before[addr] != value:
+            st.write(addr, value)
+    if (old.lower, old.upper) != (new.lower, new.upper):
+        st.limits(new)
+    if list(old.obstacles) != list(new.obstacles):
+        st.write(OBS_CLEAR, 0)
+        for obstacle in new.obstacles:
+            st.obstacle(model.obstacle_beat(obstacle))
+        st.wait_obstacles()
+        st.read(OBS_COUNT, len(new.obstacles), 0xFF)
+
+
+def expect(st, scene, start, goal, limit=0):
     """Declares the next query and its path, returns (result, analysis)."""
     result, analysis = run(scene, start, goal)
-    st.op(OP_QUERY, result.outcome, result.path_length)
+    st.op(OP_QUERY, result.outcome, result.path_length | limit << 32)
     for beat in result.path:
         st.op(OP_PATH, 0, beat)
     return result, analysis
@@ -490,8 +516,8 @@ def finish(st, result, analysis, rejected=False, clear=True, pairs=True):
         st.read(STATUS, status_of(result, done=False), STATUS_MASK)
 
 
-def query(st, scene, start, goal, **options):
-    result, analysis = expect(st, scene, start, goal)
+def query(st, scene, start, goal, limit=0, **options):
+    result, analysis = expect(st, scene, start, goal, limit)
     send(st, start, goal)
     st.begun += 1
     finish(st, result, analysis, **options)
@@ -909,9 +935,218 @@ def run_limits():
     return st
 
 
+def clear_of(scene, obstacle, centres, gap=4, skip=None):
+    """True when the obstacle stays gap units outside every link sphere at these centres but skip."""
+    x, y, z, radius = obstacle
+    for k, (cx, cy, cz) in enumerate(centres):
+        if k == skip:
+            continue
+        reach = (scene.sphere[k][3] & 0xFFFF) + radius + gap
+        if (cx - x) ** 2 + (cy - y) ** 2 + (cz - z) ** 2 < reach * reach:
+            return False
+    return True
+
+
+def blocker(rng, scene, target, clear, below_link=7):
+    """A small obstacle on a link sphere of target, on a link below below_link, clear of the other configurations."""
+    centres = model.sphere_centres(scene, target)
+    others = [model.sphere_centres(scene, cfg) for cfg in clear]
+    spheres = [k for k in range(model.SPHERES) if model.SPHERE_LINK[k] < below_link]
+    while spheres:
+        k = spheres.pop(rng.below(len(spheres)))
+        for radius in (40, 20, 8, 2):
+            obstacle = centres[k] + (radius,)
+            if all(clear_of(scene, obstacle, other) for other in others):
+                return obstacle
+    return None
+
+
+def square_roots(rng, total, count):
+    """Random positive roots whose squares add up to total, or None."""
+    reduced = total
+    while reduced and reduced % 4 == 0:
+        reduced //= 4
+    if total < count or (count == 3 and reduced % 8 == 7):
+        return None
+    if count == 2:
+        pairs = [(a, math.isqrt(total - a * a)) for a in range(1, math.isqrt(total - 1) + 1)]
+        pairs = [(a, b) for a, b in pairs if b > 0 and a * a + b * b == total]
+        return pairs[rng.below(len(pairs))] if pairs else None
+    for _ in range(4000):
+        roots = []
+        left = total
+        for _ in range(count - 1):
+            if left < 1:
+                break
+            roots.append(rng.between(1, math.isqrt(left)))
+            left -= roots[-1] ** 2
+        last = math.isqrt(max(left, 0))
+        if len(roots) == count - 1 and last > 0 and last * last == left:
+            return tuple(roots) + (last,)
+    return None
+
+
+# With goal bias 1 and an iteration limit of 3, the start tree steps once toward
+# the goal (node 1), the goal tree is blocked one step out in both of its
+# iterations, and the third iteration searches the start tree for the goal over
+# nodes 0 and 1. Each far joint of the start lies half a turn plus x (0 < x < S)
+# from the goal, counted from the lower limit, so the step goes the long way
+# round and both nodes stay about half a turn from the goal. The squared
+# distances then differ by (S - 2x)(65536 - S) per far joint, and the near
+# joints, within one step of the goal, add their squares to node 0 alone. The
+# margin dist(node 0) - dist(node 1) is set through S, the sum of the offsets x
+# and the near steps. The search is a whole-tree scan, or a bucket search when
+# joints 0 to 2 are the near ones and both nodes share the goal's bucket. A
+# configuration one step beyond node 1 is blocked, so the node chosen shows in
+# NODES and PAIRS.
+
+def split(rng, total, count, low, high):
+    """count random parts from low to high that add up to total, or None."""
+    parts = []
+    for left in range(count - 1, -1, -1):
+        least = max(low, total - high * left)
+        most = min(high, total - low * left)
+        if least > most:
+            return None
+        parts.append(rng.between(least, most))
+        total -= parts[-1]
+    return sorted(parts, key=lambda part: rng.next())
+
+
+def tie_plan(rng, margin, near, least_size):
+    """Step size, offsets of the far joints and steps of the near joints for a margin, or None."""
+    far = model.JOINTS - len(near)
+    if not near:
+        if margin != 0:
+            return None
+        size = 2 * rng.between(1500, 8000)
+        balance, steps = 0, ()
+    else:
+        size = rng.between(least_size, 24000) | 1
+        span = 65536 - size
+        balance = (margin - len(near)) // span - 2 * rng.below(2)
+        balance -= (balance - far * size) % 2
+        steps = square_roots(rng, margin - span * balance, len(near))
+        if steps is None:
+            return None
+    offsets = split(rng, (far * size - balance) // 2, far, max(1, 2 * size - 32767), size - 1)
+    if offsets is None:
+        return None
+    return size, offsets, steps
+
+
+def tie_case(rng, base, margin, near, least_size=1500):
+    """Start and goal whose third iteration compares nodes 0 and 1 at the margin, or None."""
+    plan = tie_plan(rng, margin, near, least_size)
+    if plan is None:
+        return None
+    size, offsets, steps = plan
+    far = [j for j in range(model.JOINTS) if j not in near]
+
+    start, goal = [0] * model.JOINTS, [0] * model.JOINTS
+    for j, x in zip(far, offsets):
+        low = rng.between(0, 32767 - x)
+        ends = (low, low + 32768 + x) if rng.below(2) else (low + 32768 + x, low)
+        start[j] = (base.lower[j] + ends[0]) & 0xFFFF
+        goal[j] = (base.lower[j] + ends[1]) & 0xFFFF
+    for j, d in zip(near, steps):
+        low = rng.between(d, 65535 - d)
+        start[j] = (base.lower[j] + low) & 0xFFFF
+        goal[j] = (base.lower[j] + low + rng.sign(d)) & 0xFFFF
+    start, goal = tuple(start), tuple(goal)
+
+    # The goal tree's two steps differ in the near joints only, so one obstacle
+    # on a link below the first near joint blocks both. With joint 0 near, each
+    # step gets its own.
+    scene = copy_scene(base, step_size=size, obstacles=[])
+    node1 = tuple(model.step(scene, start, goal)[0])
+    beyond = tuple(model.step(scene, node1, goal)[0])
+    toward_node1 = tuple(model.step(scene, goal, node1)[0])
+    toward_start = tuple(model.step(scene, goal, start)[0])
+    free = [start, goal, node1]
+    if 0 in near:
+        obstacles = [blocker(rng, scene, cfg, free) for cfg in (beyond, toward_node1, toward_start)]
+    else:
+        obstacles = [blocker(rng, scene, beyond, free),
+                     blocker(rng, scene, toward_node1, free, below_link=min(near) if near else 7)]
+    if None in obstacles:
+        return None
+    scene.obstacles = sorted(obstacles, key=lambda obstacle: rng.next())
+    if not all(model.validate(scene, cfg)[0] for cfg in free):
+        return None
+    if any(model.validate(scene, cfg)[0] for cfg in (toward_node1, toward_start, beyond)):
+        return None
+    if model.dist2(goal, start) - model.dist2(goal, node1) != margin:
+        return None
+    result, analysis = run(scene, start, goal)
+    nodes = 3 if margin <= 0 else 2
+    if result.outcome != model.OUTCOME_ITER_LIMIT or result.nodes_start != nodes:
+        return None
+    if analysis.largest_scan != 2 if 0 not in near else analysis.search["scan"] != 0:
+        return None
+    return scene, start, goal, node1
+
+
+def tie_cases(st, previous):
+    """Ties, one-unit margins, and margins whose highest differing distance bit takes every position
+    with either node nearer, compared in a whole-tree scan and in a bucket."""
+    base = arm_scene()
+    base.goal_bias = 1
+    base.iter_limit = 3
+    rng = Random(0x71E5)
+    square_bits = [0] * model.JOINTS
+    missing = []
+    cases = 0
+
+    # Joints 0 to 2 within a step of the goal keep both nodes in the goal's
+    # bucket. Their distances stay below 2^32.
+    for bucket, top in ((False, 33), (True, 32)):
+        wanted = [(0, None), (0, None), (1, None), (-1, None), (0, None), (1, None)]
+        wanted += [(sign, bit) for bit in range(top) for sign in (1, -1)]
+        for sign, bit in wanted:
+            case = None
+            for _ in range(5000):
+                if bit is None:
+                    margin = sign
+                else:
+                    scale = max(0, bit - rng.below(5))
+                    margin = sign * (1 << scale | rng.below(1 << scale))
+                near = (0, 1, 2) if bucket else ()
+                if not bucket and (margin or rng.below(2)):
+                    first = 1 + rng.below(6)
+                    second = 1 + rng.below(5)
+                    near = tuple(sorted((first, second + (second >= first))))
+                # Distances of 2^31 to 2^32 on one node and below 2^31 on the
+                # other need a step of about 16,000 or more.
+                case = tie_case(rng, base, margin, near, 15000 if bit == 31 else 1500)
+                if case is None:
+                    continue
+                if bit is None:
+                    break
+                scene, start, goal, node1 = case
+                differing = model.dist2(goal, start) ^ model.dist2(goal, node1)
+                if differing.bit_length() - 1 == bit:
+                    break
+                case = None
+            if case is None:
+                missing.append((bucket, sign, bit))
+                continue
+            scene, start, goal, node1 = case
+            for j in range(model.JOINTS):
+                square_bits[j] += (model.wrap16(goal[j] - node1[j]) ** 2 >> 14) & 1
+            change_scene(st, previous, scene)
+            query(st, scene, start, goal)
+            previous = scene
+            cases += 1
+    require(not missing and min(square_bits) >= 4, "tie cases missing: %s, square bit 14 %s" % (missing, square_bits))
+    st.note("%d cases; bit 14 of node 1's square set per joint in %s" % (cases, square_bits))
+    return previous
+
+
 def run_search():
-    """Whole-tree scans and full buckets, checked through the path (R7)."""
-    st = begin("search", 2459, "search: whole-tree scans, neighbour buckets, full buckets replacing their oldest slot (R7, R16)")
+    """Whole-tree scans and full buckets, checked through the path, and close margins in the distance (R7)."""
+    st = begin("search", 2459, "search: whole-tree scans, neighbour buckets, full buckets replacing their oldest slot, "
+               "ties (R7, R16)")
     totals = {"bucket": 0, "neighbour": 0, "scan": 0, "largest": 0, "replaced": 0, "after": 0,
               "odd": 0, "last": 0, "odd_index": 0}
 
@@ -940,6 +1175,10 @@ def run_search():
         totals["last"] += analysis.scan_last
         totals["odd_index"] += analysis.scan_odd_index
     require(all(totals.values()) and totals["largest"] >= 64, "search coverage missing: %s" % totals)
+
+    st.note("goal bias 1, limit 3: nodes 0 and 1 of the start tree tied, one apart and apart at every bit, "
+            "by a whole-tree scan and in one bucket")
+    tie_cases(st, scene)
     return st
 
 
@@ -1092,6 +1331,16 @@ def run_resets():
         st.read(SEED_HI, 0x600D if kind == RESET_REG else 0)
         st.read(SEED_HI, 0x600D if kind == RESET_REG else 0)
 
+    # The read is held acknowledged across the reset, so reg_ack falls with the
+    # port side's view of the core reset. In scan_mode every synchronizer
+    # stage is bypassed and each output follows the pin two edges sooner.
+    st.note("core reset with a read held acknowledged, without and with scan_mode")
+    for scan_mode in (0, 1):
+        st.write(CONTROL, 1)
+        st.held_reset(scan_mode)
+        st.read(CONTROL, 0)
+    st.read(ID, ID_VALUE)
+
     st.note("the engine works after all of it")
     st.wait(40)
     load_scene(st, scene, clear_first=True)
@@ -1216,6 +1465,171 @@ def run_capacity():
     return st
 
 
+# COLLISION BOUNDARY
+
+def signed(rng, low, high):
+    return rng.sign(rng.between(low, high))
+
+
+def probe_scene(rng):
+    """An arm with no zero constant and long sphere offsets, so that a wrong term anywhere in the
+    kinematics moves some sphere centre by several units."""
+    scene = model.Scene()
+    for i in range(model.JOINTS):
+        scene.joint_a[i] = signed(rng, 200, 1000)
+        scene.joint_d[i] = signed(rng, 200, 1000)
+        twist = math.radians(rng.between(6, 84) + 90 * rng.below(4))
+        scene.joint_cos[i] = round(16384 * math.cos(twist))
+        scene.joint_sin[i] = round(16384 * math.sin(twist))
+    scene.sphere = [(signed(rng, 400, 2400), signed(rng, 400, 2400), signed(rng, 400, 2400), rng.between(40, 160))
+                    for _ in range(model.SPHERES)]
+    return scene
+
+
+def probe_angle(rng, kind):
+    """Angles around the CORDIC's folding points, and small and large ones."""
+    if kind == 0:
+        return 0
+    if kind == 1:
+        return signed(rng, 1, 16) & 0xFFFF
+    if kind == 2:
+        return signed(rng, 17, 2047) & 0xFFFF
+    if kind == 3:
+        return signed(rng, 2048, 16000) & 0xFFFF
+    if kind == 4:
+        return (0x4000 + rng.between(-8, 8)) & 0xFFFF
+    if kind == 5:
+        return (-0x4000 + rng.between(-8, 8)) & 0xFFFF
+    if kind == 6:
+        return signed(rng, 16400, 32000) & 0xFFFF
+    return (0x8000 + rng.between(-8, 8)) & 0xFFFF
+
+
+def lattice_offset(rng, total):
+    """A random integer vector with squared length total and no zero component, or None."""
+    for _ in range(20000):
+        x = rng.between(1, math.isqrt(total))
+        room = math.isqrt(total - x * x)
+        if room == 0:
+            continue
+        y = rng.between(1, room)
+        z = math.isqrt(total - x * x - y * y)
+        if z > 0 and x * x + y * y + z * z == total:
+            return rng.sign(x), rng.sign(y), rng.sign(z)
+    return None
+
+
+def on_boundary(rng, scene, centres, sphere, short, avoid, both=False):
+    """Obstacles at squared distance (rs + ro)^2 - short from one sphere centre, outside every other
+    sphere of the avoided configurations, or None. With both, a second one on the opposite side."""
+    cx, cy, cz = centres[sphere]
+    for _ in range(400):
+        radius = rng.between(20, 300)
+        reach = scene.sphere[sphere][3] + radius
+        if short and reach % 4 == 0:
+            continue
+        offset = lattice_offset(rng, reach * reach - short)
+        if offset is None:
+            continue
+        dx, dy, dz = offset
+        found = []
+        for sign in ((1, -1) if both else (1,)):
+            obstacle = (cx + sign * dx, cy + sign * dy, cz + sign * dz, radius)
+            if not all(-32768 <= v <= 32767 for v in obstacle[:3]):
+                break
+            if not all(clear_of(scene, obstacle, other, skip=sphere if other is centres else None)
+                       for other in avoid):
+                break
+            found.append(obstacle)
+        if len(found) == (2 if both else 1):
+            return found
+    return None
+
+
+def boundary_query(rng, scene, start, goal, plan):
+    """Obstacles from a plan of (root, sphere, kind) in slot order: kind 0 is a pair on opposite sides
+    of the boundary, 1 one obstacle a unit inside it (a hit), 2 one on the boundary. Root 0 is the
+    start and 1 the goal."""
+    centres = (model.sphere_centres(scene, start), model.sphere_centres(scene, goal))
+    obstacles = []
+    for root, sphere, kind in plan:
+        found = on_boundary(rng, scene, centres[root], sphere, int(kind == 1), centres, both=kind == 0)
+        if found is None:
+            return None
+        obstacles += found
+    return copy_scene(scene, obstacles=obstacles)
+
+
+def boundary_cases(st, previous):
+    """Start and goal of a probe arm on the exact collision boundary of obstacles, so that a unit of
+    error in any coordinate of any sphere centre changes a check."""
+    rng = Random(0xB0DA)
+    probe = probe_scene(rng)
+    configs = [tuple(probe_angle(rng, (c + 3 * j) % 8) for j in range(model.JOINTS)) for c in range(16)]
+    pairs = [(configs[c], configs[c + 4]) for c in (0, 1, 2, 3, 8, 9, 10, 11)]
+    everywhere = [(root, k, 0) for root in (0, 1) for k in range(model.SPHERES)]
+
+    # Both roots with a boundary pair on every sphere, the goal hitting in the last slot. The
+    # roots of a query are four angle kinds apart on every joint, so that no two spheres meet.
+    for n, (start, goal) in enumerate(pairs):
+        plan = [everywhere[i] for i in sorted(range(len(everywhere)), key=lambda i: rng.next())]
+        scene = boundary_query(rng, probe, start, goal, plan + [(1, 14 + n % 2, 1)])
+        require(scene is not None, "no boundary obstacles for pair %d" % n)
+        count = len(scene.obstacles)
+        decided = (model.validate(scene, start), model.validate(scene, goal))
+        require(decided == ((True, 16 * count), (False, 16 * count)), "boundary roots not decided in the last slot")
+        change_scene(st, previous, scene)
+        query(st, scene, start, goal)
+        previous = scene
+
+    # Small odd obstacle counts, hits in the first slot, and a lane-1 hit ahead
+    # of a lane-0 hit, with the pairs of the check that hits. A start that hits
+    # in the first slot of pass 0 needs only pass 0 of the kinematics, so that
+    # query must end within the 144 cycles the kinematics takes for every pass.
+    plans = (([(0, 1, 1)], 0, 2, 144),
+             ([(0, 7, 1)], 0, 2 * 3 + 2, 0),
+             ([(1, 1, 1), (0, 3, 0)], 1, 2, 0),
+             ([(0, 5, 2), (1, 11, 1), (1, 10, 1)], 1, 2 * 3 * 5 + 4, 0),
+             ([(1, 6, 1), (1, 7, 1), (0, 13, 2)], 1, 2 * 3 * 3 + 2, 0))
+    for n, (plan, root, pairs_hit, limit) in enumerate(plans):
+        start, goal = pairs[n]
+        scene = boundary_query(rng, probe, start, goal, plan)
+        require(scene is not None, "no boundary obstacles for plan %d" % n)
+        decided = [model.validate(scene, start), model.validate(scene, goal)][:root + 1]
+        planned = [(True, 16 * len(scene.obstacles))] * root + [(False, pairs_hit)]
+        require(decided == planned, "boundary plan %d not decided as planned" % n)
+        change_scene(st, previous, scene)
+        query(st, scene, start, goal, limit)
+        previous = scene
+
+    # Twists that scale by up to two, one twist sine of -32768 and long offsets,
+    # so that products and sums saturate both ways. A start sphere gets one
+    # obstacle on its boundary and one a unit inside it, so that an error either
+    # way moves the hit. Spheres that saturate onto one another are left out.
+    heavy = probe_scene(rng)
+    for i in range(model.JOINTS):
+        heavy.joint_cos[i] = signed(rng, 12000, 32767)
+        heavy.joint_sin[i] = signed(rng, 12000, 32767)
+        heavy.joint_a[i] = signed(rng, 2000, 30000)
+        heavy.joint_d[i] = signed(rng, 2000, 30000)
+    heavy.joint_sin[3] = -32768
+    heavy.sphere = [(signed(rng, 2000, 30000), signed(rng, 2000, 30000), signed(rng, 2000, 30000),
+                     rng.between(40, 160)) for _ in range(model.SPHERES)]
+    for start, goal in pairs[5:7]:
+        spheres = 0
+        for sphere in range(model.SPHERES):
+            scene = boundary_query(rng, heavy, start, goal, [(0, sphere, 2), (0, sphere, 1)])
+            if scene is None:
+                continue
+            require(model.validate(scene, start) == (False, 4 * (sphere // 2) + 4), "heavy sphere %d not hit" % sphere)
+            change_scene(st, previous, scene)
+            query(st, scene, start, goal)
+            previous = scene
+            spheres += 1
+        require(spheres >= 12, "only %d spheres of the heavy arm placed" % spheres)
+    return previous
+
+
 def run_protect():
     """Invalid endpoints, a repeated start beat, guarded writes during a query, the register map."""
     st = begin("protect", 3029, "protect: invalid endpoints, repeated start, guarded writes, register map (R11, R13, R14)")
@@ -1303,6 +1717,9 @@ def run_protect():
     st.begun += 1
     finish(st, result, analysis)
     st.read(OBS_COUNT, len(crowded.obstacles), 0xFF)
+
+    st.note("roots of a probe arm on the collision boundary: (rs + ro)^2 passes, one less hits")
+    boundary_cases(st, crowded)
     return st
 
 
