@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	VERILOG_FILES="$(abspath $(RTL_FILES))" VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan global-place place
+.PHONY: synth floorplan global-place place cts global-route route final
 
 synth:
 	$(ORFS) synth
@@ -35,20 +35,50 @@ place:
 	$(ORFS) place
 	$(MAKE) --no-print-directory place-report PLACED=$(RESULTS)/3_place.odb
 
+cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory clock-report
+
+global-route:
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
+route:
+	$(ORFS) route
+
+# Fill, the final report and the GDS (6_final.odb, 6_final.gds).
+final:
+	$(ORFS) finish
+
+# Any ORFS target, for a restart from one stage (make orfs-do-5_2_route).
+orfs-%:
+	$(ORFS) $*
+
 # FLOW CHECKS
 # Each runs in the flow's own environment on the database that PLACED names.
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 RUN = $(ORFS) PLACED=$(abspath $(PLACED)) run
 
-.PHONY: flow-checks place-report early check-floorplan power-sources ci-place
+.PHONY: flow-checks check-scan place-report clock-report early check-floorplan power-sources ci-place
 
 flow-checks:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=check_layout
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_func CHECK_MODE=func
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_shift CHECK_MODE=shift
 
+# The eight chains, walked from scan_in to scan_out on any database after global placement.
+check-scan:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_scan.tcl RUN_LOG_NAME_STEM=check_scan
+
 place-report:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Insertion delay and skew of each clock, one corner a session.
+CLOCK_DB ?= $(RESULTS)/4_1_cts.odb
+clock-report:
+	for corner in SS TT FF; do \
+		$(ORFS) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_CORNER=$$corner run \
+			RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
+	done
 
 early:
 	signoff run signoff/cardinal_rrt.toml -D variant=$(FLOW_VARIANT) --early $(PLACED) \
@@ -68,6 +98,22 @@ ci-place: global-place
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+
+# SIGN-OFF
+# A clean build from synthesis to GDS, then every group of checks. The
+# project's own checks run after it, each a make target in OWN_CHECKS that
+# reads the final database as PLACED.
+OWN_CHECKS ?= check-scan own-checks
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	signoff run signoff/cardinal_rrt.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full -j 8
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check PLACED=$(RESULTS)/6_final.odb || exit 1; done
 
 # CLEAN
 .PHONY: clean-flow
@@ -109,3 +155,35 @@ test:
 		units "$(MAKE) --no-print-directory units" \
 		function "$(MAKE) --no-print-directory function" \
 		placement "$(MAKE) --no-print-directory ci-place"
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure. CHECKED names the
+# database, by default the latest stage database of the flow variant.
+CHECKED ?= $(lastword $(sort $(wildcard $(RESULTS)/[3-6]_[a-z]*.odb)))
+
+.PHONY: check-vt check-regfile-ports xprop xprop-short scan-shift own-checks
+
+check-vt:
+	DATABASE=$(abspath $(CHECKED)) openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_vt_share.tcl
+
+check-regfile-ports:
+	$(ORFS) DATABASE=$(abspath $(CHECKED)) run RUN_SCRIPT=$(CURDIR)/scripts/check_regfile_ports.tcl \
+		RUN_LOG_NAME_STEM=check_regfile_ports
+
+xprop:
+	scripts/xprop_sim.sh minimum
+
+# Resets that no synchronizer sees must fail the simulation, or it has gone blind.
+xprop-short:
+	! scripts/xprop_sim.sh short
+
+scan-shift:
+	SCAN_THREADS=$(NUM_CORES) scripts/scan_shift_sim.sh $(abspath $(CHECKED))
+
+own-checks:
+	scripts/run_checks.sh \
+		vt "$(MAKE) --no-print-directory check-vt" \
+		regfile_ports "$(MAKE) --no-print-directory check-regfile-ports" \
+		xprop "$(MAKE) --no-print-directory xprop" \
+		xprop_short "$(MAKE) --no-print-directory xprop-short" \
+		scan_shift "$(MAKE) --no-print-directory scan-shift"

@@ -37,8 +37,17 @@ set_output_delay {*}$core -min 0 $path_out
 set_output_delay {*}$core -max 470 [get_ports done_irq]
 set_output_delay {*}$core -min 0 [get_ports done_irq]
 
-set_input_delay {*}$core 0 [get_ports {scan_enable scan_mode scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core 0 [get_ports {scan_enable scan_mode}]
+
+# Chains 0 to 6 shift on clk_core and chain 7 on clk_reg. The chain ports carry
+# no data in functional operation, so they get a nominal 1 ps outside the block,
+# enough to keep their paths timed.
+set chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 1 $chain_in
+set_input_delay {*}$core -min 0 $chain_in
+set chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 1 $chain_out
+set_output_delay {*}$core -min 0 $chain_out
 
 # REGISTER PORT
 set port [at_mean_arrival clk_reg]
@@ -49,10 +58,19 @@ set reg_out [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$port -max 1800 $reg_out
 set_output_delay {*}$port -min 0 $reg_out
 
+# Chain 7
+set_input_delay {*}$port -max 1 [get_ports {scan_in[7]}]
+set_input_delay {*}$port -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$port -max 1 [get_ports {scan_out[7]}]
+set_output_delay {*}$port -min 0 [get_ports {scan_out[7]}]
+
 # RESETS
-# These input delays only give the timer a start, and the bounds below replace them.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$port 0 [get_ports rst_reg_n]
+# These input delays only give the timer a start at the clock edge, and the
+# bounds below replace them. They take no reference pin, because
+# -ignore_clock_latency still counts a reference pin's arrival, which would
+# take the mean tree latency (about 420 ps at SS) out of the reset's bound.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 # Both resets are asynchronous at the pins and enter through two-stage
 # synchronizers, so each gets a bounded delay of one core period and no hold check.
 set resets [get_ports {rst_core_n rst_reg_n}]

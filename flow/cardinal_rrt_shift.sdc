@@ -34,9 +34,12 @@ set_output_delay {*}$port -max 2000 $reg_out
 set_output_delay {*}$port -min 0 $reg_out
 
 # RESETS
-# These input delays only give the timer a start, and the bounds below replace them.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$port 0 [get_ports rst_reg_n]
+# These input delays only give the timer a start at the clock edge, and the
+# bounds below replace them. They take no reference pin, because
+# -ignore_clock_latency still counts a reference pin's arrival, which would
+# take the mean tree latency (about 420 ps at SS) out of the reset's bound.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 # The tester holds both resets still while it shifts, and with the synchronizers
 # bypassed they reach both domains, so each keeps the functional bound of one
 # core period instead of a port budget.

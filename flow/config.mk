@@ -20,6 +20,10 @@ export CARDINAL_SDC = $(SDC_FILE)
 # per mode.
 export CARDINAL_SCAN_FREE = 1
 
+# The metrics reports take minutes a stage at this size. Each hook prints the
+# figures that the run notes need.
+export SKIP_REPORT_METRICS = 1
+
 # LIBRARIES
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -31,6 +35,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock wires are estimated on M5, where global routing puts the tree.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # SYNTHESIS
 # Every module keeps its boundary, so register and instance names survive for
@@ -74,18 +81,28 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stage_end.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/stage_end.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/stage_end.tcl
 
 # CLOCK TREE
+# The registers behind the 107 clock gates sit two levels below their gate,
+# against seven for the free register tree, so the tree builder has to
+# balance levels across the gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx12_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
+# The SRAMs are clocked this far ahead of the registers' mean arrival at FF,
+# which pays for most of their 50 ps input hold.
+export SRAM_CLOCK_LEAD_PS = 40
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 
 # STAGE INPUTS THAT ORFS DOES NOT TRACK
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -94,4 +111,6 @@ $(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_
 $(RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/stage_end.tcl
-$(RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
+$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(addprefix $(PROJECT_DIR)/scripts/,scan_stitch.tcl scan_util.tcl check_scan_chains.tcl)
+$(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

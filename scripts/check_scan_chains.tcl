@@ -1,0 +1,83 @@
+source $::env(FLOW_DIR)/flow_util.tcl
+
+source $::env(PROJECT_DIR)/scripts/scan_util.tcl
+
+# SCAN PINS AHEAD
+# The SI pins and scan output buffers that a net reaches, through buffers
+# added by repair.
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend found $inst
+            } elseif {[string match scan_output_* [$inst getName]]} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} { lappend pending $next }
+            }
+        }
+    }
+    return $found
+}
+
+# CHAINS
+# Each chain is walked from its input buffer to its output buffer. Every scan
+# flop must lie on exactly one chain, with one clock along it, and no chain
+# may end on a synchronizer.
+set block [ord::get_db_block]
+set sync [sync_paths]
+set total 0
+set seen [dict create]
+for {set k 0} {[$block findInst scan_input_$k] ne "NULL"} {incr k} {
+    set net [[[$block findInst scan_input_$k] findITerm Y] getNet]
+    set clock ""
+    set length 0
+    set last ""
+    while 1 {
+        set next [scan_loads $net]
+        if {[llength $next] != 1} {
+            utl::error FLW 915 "Scan chain $k forks or breaks after [expr {$last eq "" ? "its input" : [$last getName]}]: [llength $next] scan loads"
+        }
+        set inst [lindex $next 0]
+        if {[string match scan_output_* [$inst getName]]} {
+            if {[$inst getName] ne "scan_output_$k"} {
+                utl::error FLW 916 "Scan chain $k reaches [$inst getName]"
+            }
+            break
+        }
+        if {[dict exists $seen [$inst getName]]} {
+            utl::error FLW 917 "[$inst getName] lies on two chains"
+        }
+        dict set seen [$inst getName] $k
+        set root [scan_clock_root $inst]
+        if {$clock eq ""} { set clock $root }
+        if {$root ne $clock} {
+            utl::error FLW 918 "Scan chain $k mixes $clock and $root at [$inst getName]"
+        }
+        incr length
+        set last $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {$last eq "" || [is_sync_instance $last $sync]} {
+        utl::error FLW 919 "Scan chain $k is empty or ends on a synchronizer"
+    }
+    puts "SCAN_CHECK chain=$k clock=$clock length=$length"
+    incr total $length
+}
+
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
+}
+if {$total != $flops} {
+    utl::error FLW 921 "[expr {$flops - $total}] of $flops scan flops lie on no chain"
+}
+puts "SCAN_CHECK chains=$k flops=$total"
