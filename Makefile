@@ -98,6 +98,7 @@ ci-place: global-place
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-scan
 
 # SIGN-OFF
 # A clean build from synthesis to GDS, then every group of checks. The
