@@ -102,7 +102,8 @@ First review
        against a 50 ps hold requirement.
      - Measure on the first placed and clocked run, and adjust the macro
        branch before adding buffers.
-     - Clock-tree run record
+     - Clock-tree run record: at FF the macro clocks lead by 8.5 to 24.5 ps
+       and the worst macro input hold is +29.7 ps, so no buffer was needed
 
 Second review
 -------------

@@ -61,3 +61,12 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      -
      -
      - 12,671
+   * - 004 scan, clock tree, routing trial
+     - 22e1014
+     - detailed routing, stopped in iteration 2
+     - -30.9 (sign-off view after the tree)
+     - -1713
+     - -33.2
+     - 0 at global route
+     - 5,645 after iteration 1
+     - 12,730 placed
