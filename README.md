@@ -17,22 +17,29 @@ on the west edge, and the empty keep-out in the north-east corner.
 ## Status
 
 The RTL is complete at full size and passes its testbench, the lock, coverage
-and mutant checks. The block is synthesised, floorplanned and placed, and meets
-setup at the slow corner after placement. Clock tree, routing and the full
-sign-off are not done yet, so the block is **not signed off**.
+and mutant checks. The block is synthesised, floorplanned, placed with its
+eight scan chains stitched, and has a clock tree and a global route with no
+overflow. Detailed routing was started and stopped unfinished, so there is no
+routed database, GDS or full sign-off run yet, and the block is **not signed
+off**.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 938 ps at SS, 5% OCV, 28 ps uncertainty | placed, ideal clocks: worst setup slack +16.2 ps, TNS 0 | flow placement record (runs/003) | see record |
-| hold at FF | met | placed, ideal clocks: -10.9 ps on obstacle macro inputs, left to repair after the clock tree | runs/003 | see record |
-| size | about 50,000 cells at the chosen lane count | 100,682 cells after synthesis, 96,564 placed, two lanes | runs/001, runs/003 | d49623e |
-| starting utilization | 52% on a 1.25:1 outline | 51.98% on 221.076 x 176.850 um | runs/003 | see record |
-| throughput | `validate_cycles` at most 544 (two lanes) | 627 | bench `workload` | see below |
-| register-file read ports | zero or positive slack | not measured yet | | |
-| SLVT share, hold-buffer area | at most 35% of cells, under 8% of area | 0% SLVT after placement; no hold buffers yet | runs/003 | |
+| core clock, placed | 938 ps at SS, 5% OCV, 28 ps uncertainty | worst setup slack +33.0 ps, TNS 0 (ideal clocks) | runs/004 | 22e1014 |
+| core clock, after the tree | as above | -30.9 ps setup, TNS -1713 ps (sign-off view, placement parasitics) | runs/004 | 22e1014 |
+| hold at FF | met | -33.2 ps after the tree, on scan inputs between gated and free branches | runs/004 | 22e1014 |
+| macro input hold (review W1) | 50 ps, met by skew | +29.7 ps before any hold buffer | runs/004 | 22e1014 |
+| size | about 50,000 cells at the chosen lane count | 101,258 after synthesis, 97,020 placed, two lanes | runs/001, runs/004 | 22e1014 |
+| starting utilization | 52% on a 1.25:1 outline | 51.98% on 221.076 x 176.850 um | runs/003 | 0c7a889 |
+| throughput | `validate_cycles` at most 544 (two lanes) | 604 | bench `workload` | 2408af7 |
+| register-file read ports | zero or positive slack | +9.9 ps at worst (port 4), after the tree | own check | 22e1014 |
+| SLVT share | at most 35% of cells | 0.22% after the tree | own check | 22e1014 |
+| hold-buffer area | under 8% of cell area | 4.86% after the tree | own check | 22e1014 |
 | static IR drop | within 2% per rail | not run | | |
-| routing layers | signal M1 to M7, M8 and M9 empty | set in the flow, not routed yet | | |
+| routing layers | signal M1 to M7, M8 and M9 empty | global route uses M2 to M7 | runs/004 | 22e1014 |
+| DRC, LVS, antennas, extracted timing in both modes at every corner | clean | not run: no routed database | | |
 
+The block has one level, so flat timing across a hierarchy does not apply.
 The open items, with their figures, are listed in `signoff/pending`.
 
 ## Layout of the repository
@@ -76,18 +83,24 @@ The testbench (`tb/cardinal_rrt_tb.sv`) was written from the specification and
 interprets command streams that `tests/gen_cases.py` generates from the
 reference model. Its nine runs cover the sustained workload, back-pressure on
 every port, each reset alone and together at minimum length, the joint-limit
-edges, the whole-tree scan and full buckets, goal bias, capacity limits and
-the protection rules. The design review table (doc/design_review.rst) names
-the run that covers each finding.
+edges, the whole-tree scan and full buckets, goal bias, capacity limits, the
+protection rules, and obstacles placed exactly on sphere boundaries. The
+design review table (doc/design_review.rst) names the run that covers each
+finding. Coverage passes its bar, and the default mutant draw is caught 30 of
+30 in the general draw; two control mutants of the overlap logic survive, and
+both change only timing.
 
-Mutant testing draws 50 mutants; the bench catches all but four, which are
-recorded in runs/002 and are being answered with better tests.
+The project's own checks (`make own-checks`) cover the SLVT share and
+hold-buffer area, the register-file read ports' slack, a four-state Icarus
+simulation after resets of minimum length, and a scan shift simulation
+through every chain. Each was seen to fail on a broken input.
 
 ## Open work
 
-* Clock tree, routing, GDS and the full sign-off in both modes at every
-  corner, with the scan chains stitched.
-* The throughput target: the kinematics of a new configuration starts only
-  after its step, so each check carries about 50 cycles of overhead against a
-  margin of 32.
+* Detailed routing, fill, GDS and the full sign-off (`make signoff`) in both
+  modes at every corner. Most routing markers were on M2 at pin access.
+* Hold on scan inputs between gated and free clock branches, and clk_core
+  skew of 97 ps at SS against an aim of 30 ps.
+* The throughput target: the sample, searches and the extend's first
+  kinematics pass still run one after another (604 against 544).
 * The cell count is twice the plan at every lane count; see runs/001.
