@@ -4,7 +4,7 @@ Scan chains, clock tree and a first routing attempt
 This run took the placed block (RTL of commit ``22e1014``, with the search
 unit's carry-save distances) through scan stitching, the clock tree and global
 routing, and started detailed routing. Detailed routing was stopped in its
-third iteration to keep to the end of the working session, so there is no
+fourth iteration to keep to the end of the working session, so there is no
 routed database, GDS or full sign-off run yet.
 
 Placement and scan
@@ -97,6 +97,12 @@ Detailed routing on eight threads:
    * - 1
      - 5,645
      - 29:57
+   * - 2
+     - 4,372
+     - about 30 minutes
+   * - 3
+     - 2,266 at 60% of the pass, stopped
+     -
 
 Most markers are on M2 (end-of-line keep-out and shorts at pin access). The
 next run should start at global route with a higher M2 adjustment and fewer

@@ -63,10 +63,10 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 12,671
    * - 004 scan, clock tree, routing trial
      - 22e1014
-     - detailed routing, stopped in iteration 2
+     - detailed routing, stopped in iteration 3
      - -30.9 (sign-off view after the tree)
      - -1713
      - -33.2
      - 0 at global route
-     - 5,645 after iteration 1
+     - 2,266 in iteration 3
      - 12,730 placed

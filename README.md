@@ -19,7 +19,7 @@ on the west edge, and the empty keep-out in the north-east corner.
 The RTL is complete at full size and passes its testbench, the lock, coverage
 and mutant checks. The block is synthesised, floorplanned, placed with its
 eight scan chains stitched, and has a clock tree and a global route with no
-overflow. Detailed routing was started and stopped unfinished, so there is no
+overflow. Detailed routing was converging (2,266 violations in its fourth iteration) when it was stopped, so there is no
 routed database, GDS or full sign-off run yet, and the block is **not signed
 off**.
 
