@@ -27,12 +27,20 @@ foreach line [split $text \n] {
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
 # shift mode the registers behind clock gates show up unconstrained. Those are
 # counted apart and left to sign-off, which times them.
-proc behind_clock_gate {pin} {
+proc find_instance {name} {
     set block [ord::get_db_block]
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    return $inst
+}
+
+proc behind_clock_gate {pin} {
+    set inst [find_instance [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} { return 0 }
+    return [gated_instance $inst]
+}
+
+proc gated_instance {inst} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} { return 0 }
     set net [$clock getNet]
@@ -46,6 +54,41 @@ proc behind_clock_gate {pin} {
         if {[string match ICG* $master]} { return 1 }
         if {![regexp {^(BUF|INV|CKINV)} $master]} { return 0 }
         set net [[lindex [$driver getITerms] 0] getNet]
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return 0
+}
+
+# In shift mode a scan input or scan output whose chain predecessor sits
+# behind a clock gate has no launching edge either, for the same reason.
+proc fed_from_clock_gate {pin} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} { return 0 }
+        set net [$bterm getNet]
+    } else {
+        set inst [find_instance [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { return 0 }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} { return 0 }
+        set net [$iterm getNet]
+    }
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+            return [gated_instance $driver]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        set net "NULL"
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set net [$iterm getNet] }
         }
@@ -69,7 +112,7 @@ foreach line [split $text \n] {
         continue
     }
     if {!$listing || ![regexp {^\s+(\S+)$} $line -> pin]} continue
-    if {$mode eq "shift" && [behind_clock_gate $pin]} {
+    if {$mode eq "shift" && ([behind_clock_gate $pin] || [fed_from_clock_gate $pin])} {
         incr gated
     } else {
         puts "FAIL $mode: unconstrained endpoint $pin"

@@ -70,3 +70,12 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0 at global route
      - 2,266 in iteration 3
      - 12,730 placed
+   * - CI run of the flow through global placement
+     - 12aa12e
+     - global placement, scan stitched
+     -
+     -
+     -
+     -
+     -
+     - 12,750

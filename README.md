@@ -10,7 +10,7 @@ hashes and the obstacle list.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed block (221 x 177 um core): the tree node macros
+The picture is the placed block (221 x 177 um core, from runs/003): the tree node macros
 along the north edge, start tree west and goal tree east, the obstacle macro
 on the west edge, and the empty keep-out in the north-east corner.
 
@@ -29,9 +29,9 @@ off**.
 | core clock, after the tree | as above | -30.9 ps setup, TNS -1713 ps (sign-off view, placement parasitics) | runs/004 | 22e1014 |
 | hold at FF | met | -33.2 ps after the tree, on scan inputs between gated and free branches | runs/004 | 22e1014 |
 | macro input hold (review W1) | 50 ps, met by skew | +29.7 ps before any hold buffer | runs/004 | 22e1014 |
-| size | about 50,000 cells at the chosen lane count | 101,258 after synthesis, 97,020 placed, two lanes | runs/001, runs/004 | 22e1014 |
-| starting utilization | 52% on a 1.25:1 outline | 51.98% on 221.076 x 176.850 um | runs/003 | 0c7a889 |
-| throughput | `validate_cycles` at most 544 (two lanes) | 604 | bench `workload` | 2408af7 |
+| size | about 50,000 cells at the chosen lane count | 100,712 after synthesis, 96,733 after global placement, two lanes | runs/001, CI run | 12aa12e |
+| starting utilization | 52% on a 1.25:1 outline | 52.02% on 221.400 x 177.120 um | CI run of the flow through global placement | 12aa12e |
+| throughput | `validate_cycles` at most 544 (two lanes) | 604 | bench `workload` | 12aa12e |
 | register-file read ports | zero or positive slack | +9.9 ps at worst (port 4), after the tree | own check | 22e1014 |
 | SLVT share | at most 35% of cells | 0.22% after the tree | own check | 22e1014 |
 | hold-buffer area | under 8% of cell area | 4.86% after the tree | own check | 22e1014 |
