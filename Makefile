@@ -101,14 +101,14 @@ ci-place: global-place
 	$(MAKE) --no-print-directory check-scan
 
 # SIGN-OFF
-# A clean build from synthesis to GDS, then every group of checks. The
-# project's own checks run after it, each a make target in OWN_CHECKS that
-# reads the final database as PLACED.
+# Every stage from synthesis to GDS that is missing or older than its inputs
+# (all of them in a clean checkout; 'make clean-flow' forces it), then every
+# group of checks. The project's own checks run after it, each a make target
+# in OWN_CHECKS that reads the final database as PLACED.
 OWN_CHECKS ?= check-scan own-checks
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory route
