@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	VERILOG_FILES="$(abspath $(RTL_FILES))" VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan global-place place cts global-route route final
+.PHONY: synth floorplan global-place place cts global-route route final eco
 
 synth:
 	$(ORFS) synth
@@ -49,9 +49,52 @@ route:
 final:
 	$(ORFS) finish
 
+# ECO
+# Repairs what the extracted timing of the routed block still misses, on the
+# routed database, and streams the result as the variant 'eco'. Sign-off reads
+# that variant.
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/cardinal_rrt/$(ECO_VARIANT)
+ECO_SETUP_MARGIN_PS = 5
+ECO_HOLD_MARGIN_PS = 5
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/cardinal_rrt/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/cardinal_rrt/$(ECO_VARIANT)
+	$(ORFS) ECO_OUT=$(ECO_RESULTS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	$(MAKE) --no-print-directory orfs-do-6_report orfs-do-gds FLOW_VARIANT=$(ECO_VARIANT)
+
 # Any ORFS target, for a restart from one stage (make orfs-do-5_2_route).
 orfs-%:
 	$(ORFS) $*
+
+# VIEWS
+# The hand-off views for chip integration, from the signed-off variant's final
+# database and its SPEF, in build/views.
+VIEWS = $(CURDIR)/build/views
+VIEWS_DB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEW_FILES = cardinal_rrt.gds cardinal_rrt.lef cardinal_rrt_ss.lib cardinal_rrt_ff.lib cardinal_rrt.v \
+	cardinal_rrt.spef cardinal_rrt_func.sdc cardinal_rrt_shift.sdc
+
+.PHONY: views
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(VIEWS_GDS) $(VIEWS)/cardinal_rrt.gds
+	cp $(VIEWS_SPEF) $(VIEWS)/cardinal_rrt.spef
+	cp flow/cardinal_rrt_func.sdc flow/cardinal_rrt_shift.sdc $(VIEWS)
+	for corner in ss ff; do \
+		$(ORFS) DATABASE=$(abspath $(VIEWS_DB)) SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) run \
+			RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_$$corner || exit 1; \
+	done
+	for file in $(VIEW_FILES); do \
+		test -s $(VIEWS)/$$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
 
 # FLOW CHECKS
 # Each runs in the flow's own environment on the database that PLACED names.
@@ -113,8 +156,9 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
-	signoff run signoff/cardinal_rrt.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full -j 8
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check PLACED=$(RESULTS)/6_final.odb || exit 1; done
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/cardinal_rrt.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT)/full -j 8
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check PLACED=$(ECO_RESULTS)/6_final.odb FLOW_VARIANT=$(ECO_VARIANT) || exit 1; done
 
 # CLEAN
 .PHONY: clean-flow
