@@ -31,8 +31,20 @@ Views
    * - constraints, by mode
      - ``cardinal_rrt_func.sdc``, ``cardinal_rrt_shift.sdc``
 
-The SRAM macros have typical views only, so every timing figure that passes
-through them is an estimate, derated by 10% in our constraints.
+Each timing model is written in a session that loads only its own corner,
+from the functional constraints with the clock tree built and without a
+driving cell on the ports, so that the top's own drivers are not counted
+twice. The models hold no shift-mode timing, since the functional mode ties
+``scan_enable`` and ``scan_mode`` to 0. The SRAM macros have typical views
+only, so every timing figure that passes through them is an estimate, derated
+by 10% in our constraints.
+
+Outline
+-------
+
+The die is 225.720 x 181.440 um, the core 221.400 x 177.120 um (1.25:1) with
+a 2.160 um margin on every side. The core was sized so that standard cells and
+macros fill 52% of it after synthesis.
 
 Clocks and resets
 -----------------
