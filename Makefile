@@ -75,9 +75,10 @@ orfs-%:
 # The hand-off views for chip integration, from the signed-off variant's final
 # database and its SPEF, in build/views.
 VIEWS = $(CURDIR)/build/views
-VIEWS_DB ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_SPEF ?= $(ECO_RESULTS)/6_final.spef
-VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEWS_RESULTS = $(WORK_HOME)/results/asap7/cardinal_rrt/$(SIGNOFF_VARIANT)
+VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEW_FILES = cardinal_rrt.gds cardinal_rrt.lef cardinal_rrt_ss.lib cardinal_rrt_ff.lib cardinal_rrt.v \
 	cardinal_rrt.spef cardinal_rrt_func.sdc cardinal_rrt_shift.sdc
 
@@ -150,15 +151,22 @@ ci-place: global-place
 # in OWN_CHECKS that reads the final database as PLACED.
 OWN_CHECKS ?= check-scan own-checks
 
+# The variant that is signed off: 'base' straight from the flow, or 'eco' after
+# the repair on the routed database.
+SIGNOFF_VARIANT ?= base
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco
-	signoff run signoff/cardinal_rrt.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT)/full -j 8
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check PLACED=$(ECO_RESULTS)/6_final.odb FLOW_VARIANT=$(ECO_VARIANT) || exit 1; done
+	$(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),$(MAKE) --no-print-directory eco)
+	signoff run signoff/cardinal_rrt.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/full -j 8
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check FLOW_VARIANT=$(SIGNOFF_VARIANT) \
+			PLACED=$(WORK_HOME)/results/asap7/cardinal_rrt/$(SIGNOFF_VARIANT)/6_final.odb || exit 1; \
+	done
 
 # CLEAN
 .PHONY: clean-flow
