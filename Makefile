@@ -56,7 +56,9 @@ final:
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/cardinal_rrt/$(ECO_VARIANT)
 ECO_SETUP_MARGIN_PS = 5
-ECO_HOLD_MARGIN_PS = 5
+# On the routed block the flow's two-corner session read hold about 8 ps more
+# optimistic than sign-off (u_regport/read_hold[15]/SI +6.8 ps against -0.9 ps).
+ECO_HOLD_MARGIN_PS = 15
 
 eco: $(ECO_RESULTS)/6_final.gds
 
