@@ -415,23 +415,37 @@ workload, and the pairs come from the status counter. The target is 1088 / L,
 544 at two lanes, which leaves 32 cycles of overhead for each full check.
 
 This implementation overlaps the kinematics of each pass with the previous
-pass, and overlaps two things across validations:
+pass, and overlaps the following across validations:
 
-* The kinematics and the check start five cycles into the step, once the
-  step has written the first angles, and are stopped if the limit check
-  fails or the step is zero (or reaches the target in a connect).
-* In a connect, the next step from Q toward the target runs during Q's
-  check, once the kinematics has read Q's angles, and the next step's
-  kinematics starts as soon as the unit is free. A valid Q is then inserted
-  and followed at once by a check whose first pass is ready. A hit on Q
-  stops both. The step's reads of ports 4 and 5 hold the check's sphere
-  loading off for ten cycles.
+* A step starts as the first joint of its node is written, and a search once
+  the first three joints of its key are written; both read the newest joints
+  through the write bypass. The kinematics and the check start five cycles
+  into the step, once the step has written the first angles, and are stopped
+  if the limit check fails or the step is zero (or reaches the target in a
+  connect).
+* During an extend's check, once the kinematics has taken the last pass, the
+  connect's target write, search, node load and first step use the free
+  ports, and that step's kinematics follows. A valid Q is inserted and
+  followed at once by the connect's first check.
+* In a connect, the next step from Q toward the target runs during Q's check,
+  once the check has loaded its first pass, and the next step's kinematics
+  starts as soon as the unit is free. When Q passes, the next check starts
+  at once and Q is inserted beside it. A hit on Q stops both. The
+  step's reads of ports 4 and 5 hold the check's sphere loading off for ten
+  cycles.
+* A check ends in the cycle that its first hit is seen, and the slots still
+  in flight are dropped. Kinematics stopped by a hit drains while the
+  sequencer goes on, and no new kinematics starts until it is idle.
+* The sample of the next iteration is drawn while the current one is in use,
+  still one draw for each iteration, in order.
 
-The sample, the searches, the node loads and the extend's first kinematics
-pass still run one after another, and the 36 cycles before pass 0 of an
-extend alone exceed the 32-cycle margin, so the measured figure is above the
-target. The
-measured figure is given in the README with the run that produced it.
+A hit ends the iteration, and the next extend's search, node load, step and
+first kinematics pass then still run one after another, since the kinematics
+unit was working on the next connect step. With about 41 cycles from the
+start of the kinematics to the first obstacle slot, and 8 cycles from the
+last slot of a clean check to its result, these alone exceed the 32-cycle
+margin, so the measured figure is above the target. The measured figure is
+given in the README with the run that produced it.
 
 Clocks, resets and scan
 -----------------------

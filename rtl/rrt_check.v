@@ -98,8 +98,11 @@ module rrt_check #(
         end
     end
 
+    // Slots still in flight behind a hit are dropped, so a check can follow at once.
+    wire first_hit;
+
     always @(posedge clk) begin
-        if (rst)
+        if (rst || first_hit || abort)
             tag_valid <= {DEPTH{1'b0}};
         else
             tag_valid <= {tag_valid[DEPTH-2:0], issue};
@@ -123,7 +126,7 @@ module rrt_check #(
         end
     endgenerate
 
-    wire first_hit = running && !found && tag_valid[DEPTH-1] && (|lane_hit);
+    assign first_hit = running && !found && tag_valid[DEPTH-1] && (|lane_hit);
 
     // SPHERE CAPTURE
     integer word;
@@ -231,11 +234,12 @@ module rrt_check #(
                     ended <= 1'b1;
             end
 
-            // first hit ends the check early
+            // first hit ends the check
             if (first_hit) begin
                 found     <= 1'b1;
                 streaming <= 1'b0;
                 loading   <= 1'b0;
+                next_full <= 1'b0;
                 hit       <= 1'b1;
                 pairs     <= tag_pairs[DEPTH-1];
                 fk_abort  <= 1'b1;
@@ -248,11 +252,13 @@ module rrt_check #(
                 streaming <= 1'b0;
                 loading   <= 1'b0;
                 next_full <= 1'b0;
-            end else if (running && (found || ended) && !first_hit && tag_valid == {DEPTH{1'b0}}) begin
+            end else if (first_hit) begin
                 running <= 1'b0;
                 done    <= 1'b1;
-                if (!found)
-                    pairs <= issued;
+            end else if (running && ended && tag_valid == {DEPTH{1'b0}}) begin
+                running <= 1'b0;
+                done    <= 1'b1;
+                pairs   <= issued;
             end
         end
     end

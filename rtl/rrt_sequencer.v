@@ -105,18 +105,14 @@ module rrt_sequencer (
     localparam [5:0] S_IDLE           = 6'd0;
     localparam [5:0] S_ROOT_WRITE     = 6'd1;
     localparam [5:0] S_ROOT_LOAD      = 6'd2;
-    localparam [5:0] S_ROOT_STEP      = 6'd3;
     localparam [5:0] S_ROOT_CHECKED   = 6'd4;
     localparam [5:0] S_ROOT_HASH      = 6'd5;
     localparam [5:0] S_ITER           = 6'd6;
     localparam [5:0] S_SAMPLE_WAIT    = 6'd7;
-    localparam [5:0] S_EXT_SEARCH     = 6'd8;
     localparam [5:0] S_EXT_NEAREST    = 6'd9;
-    localparam [5:0] S_EXT_STEP       = 6'd10;
     localparam [5:0] S_EXT_STEPPED    = 6'd11;
     localparam [5:0] S_EXT_VALID      = 6'd12;
     localparam [5:0] S_EXT_INSERTED   = 6'd13;
-    localparam [5:0] S_CONN_SEARCH    = 6'd14;
     localparam [5:0] S_CONN_NEAREST   = 6'd15;
     localparam [5:0] S_CONN_STEP      = 6'd16;
     localparam [5:0] S_CONN_STEPPED   = 6'd17;
@@ -149,6 +145,7 @@ module rrt_sequencer (
     localparam [5:0] S_STEP_WAIT      = 6'd44;
     localparam [5:0] S_ABORT          = 6'd45;
     localparam [5:0] S_ABORT_WAIT     = 6'd46;
+    localparam [5:0] S_PREPARED       = 6'd47;
 
     reg [5:0]   state;
     reg [5:0]   return_state;
@@ -169,6 +166,11 @@ module rrt_sequencer (
     reg          check_hit_q;
     reg          early_check;           // kinematics and check started during the step
     reg  [2:0]   step_cycles;
+    reg          then_search;           // start the search two joints before the key is written
+    reg          then_step;             // start the step as the node is written
+    reg          search_active;
+    reg  [2:0]   step_reads;
+    reg          step_watch;            // a step that may start its own check
     reg  [5:0]   abort_next;
 
     // NEXT CONNECT STEP, RUN DURING THE CURRENT CHECK
@@ -179,6 +181,18 @@ module rrt_sequencer (
     reg          hit_seen;
     reg  [3:0]   fk_age;
     reg  [3:0]   hold_count;
+
+    // FIRST CONNECT STEP, RUN DURING THE EXTEND'S CHECK
+    reg          preparing;
+    reg          connect_ready;         // search, node load and step done for the connect
+    reg          connect_first;
+    reg          check_over;            // done seen, possibly while preparing
+    reg          check_next;            // next connect check started at the last one's end
+
+    // NEXT SAMPLE, DRAWN WHILE THE CURRENT ONE IS USED
+    reg          draw_tree;
+    reg          draw_pending;
+    reg          draw_ready;
 
     // SUBROUTINE ARGUMENTS
     reg  [111:0] cfg_stage;
@@ -204,13 +218,13 @@ module rrt_sequencer (
     reg          beat_last;
 
     assign busy          = (state != S_IDLE) || query_start || query_end;
-    assign sampler_tree  = active_tree;
+    assign sampler_tree  = draw_tree;
     assign nodes_start   = count_start;
     assign nodes_goal    = count_goal;
     assign nn_node_count = nn_tree ? count_goal : count_start;
     assign nn_occupied   = nn_tree ? occupied_goal : occupied_start;
-    assign searching     = (state == S_SEARCH_WAIT);
-    assign stepping      = (state == S_STEP_WAIT) || (check_hold && next_step);
+    assign searching     = search_active;
+    assign stepping      = step_start || (step_reads != 3'd0);
 
     // CONFIGURATION WRITES THROUGH PORT 2
     assign rf_we    = (state == S_CFG_WRITE);
@@ -341,7 +355,7 @@ module rrt_sequencer (
                 node_address = pop_index[8:1];
             end
 
-            S_START_READ: begin
+            S_START_READ, S_START_BEAT: begin
                 node_access  = 1'b1;
                 node_select  = {1'b0, index_walk[0]};
                 node_address = index_walk[8:1];
@@ -356,7 +370,7 @@ module rrt_sequencer (
     wire [1:0] hash_onehot = {hash_select, !hash_select};
 
     always @(*) begin
-        if (state == S_SEARCH_WAIT) begin
+        if (search_active) begin
             node_ce    = nn_tree ? {nn_node_ce, 2'b00} : {2'b00, nn_node_ce};
             node_we    = 4'd0;
             node_addr  = {nn_node_addr, nn_node_addr};
@@ -435,6 +449,11 @@ module rrt_sequencer (
             check_abort     <= 1'b0;
             early_check     <= 1'b0;
             step_cycles     <= 3'd0;
+            then_search     <= 1'b0;
+            then_step       <= 1'b0;
+            search_active   <= 1'b0;
+            step_reads      <= 3'd0;
+            step_watch      <= 1'b0;
             next_step       <= 1'b0;
             next_step_done  <= 1'b0;
             next_fk         <= 1'b0;
@@ -455,6 +474,14 @@ module rrt_sequencer (
             stack_top       <= 1'b0;
             valid           <= 1'b0;
             check_hit_q     <= 1'b0;
+            preparing       <= 1'b0;
+            connect_ready   <= 1'b0;
+            connect_first   <= 1'b0;
+            check_over      <= 1'b0;
+            check_next      <= 1'b0;
+            draw_tree       <= 1'b0;
+            draw_pending    <= 1'b0;
+            draw_ready      <= 1'b0;
         end else begin
             sampler_load    <= 1'b0;
             sampler_request <= 1'b0;
@@ -474,6 +501,45 @@ module rrt_sequencer (
 
             if (check_hit_now)
                 hit_seen <= 1'b1;
+
+            if (step_start)
+                step_reads <= 3'd6;
+            else if (step_reads != 3'd0)
+                step_reads <= step_reads - 3'd1;
+
+            if (step_start)
+                step_cycles <= 3'd1;
+            else if (step_cycles != 3'd7)
+                step_cycles <= step_cycles + 3'd1;
+
+            if (nn_done)
+                search_active <= 1'b0;
+
+            // The step writes joint j of Q six cycles after reading it, and the
+            // kinematics reads joint j two cycles after its start, so a start
+            // five cycles into the step never reads a stale angle.
+            if (step_watch && !step_start && step_cycles >= 3'd4 && !preparing && obs_count != 8'd0 &&
+                !fk_busy && !check_busy) begin
+                fk_start    <= 1'b1;
+                check_start <= 1'b1;
+                early_check <= 1'b1;
+                step_watch  <= 1'b0;
+            end else if (step_done) begin
+                step_watch <= 1'b0;
+            end
+
+            if (sampler_done && draw_pending) begin
+                draw_pending <= 1'b0;
+                draw_ready   <= 1'b1;
+            end
+
+            if (check_start) begin
+                check_over <= 1'b0;
+            end else if (check_done) begin
+                check_over  <= 1'b1;
+                check_hit_q <= check_hit;
+                pairs       <= pairs + {20'd0, check_pairs};
+            end
 
             if (next_step && step_done)
                 next_step_done <= 1'b1;
@@ -502,6 +568,8 @@ module rrt_sequencer (
                         iterations     <= 17'd0;
                         pairs          <= 32'd0;
                         sampler_load   <= 1'b1;
+                        draw_pending   <= 1'b0;
+                        draw_ready     <= 1'b0;
                     end
                 end
 
@@ -513,22 +581,15 @@ module rrt_sequencer (
                 end
 
                 S_ROOT_LOAD: begin
-                    cfg_stage   <= root_goal ? goal_cfg : start_cfg;
-                    write_base  <= BASE_M;
-                    write_joint <= 3'd0;
-                    after_write <= S_ROOT_STEP;
-                    state       <= S_CFG_WRITE;
-                end
-
-                S_ROOT_STEP: begin
-                    step_cycles    <= 3'd0;
-                    early_check    <= 1'b0;
-                    step_start     <= 1'b1;
+                    cfg_stage      <= root_goal ? goal_cfg : start_cfg;
+                    write_base     <= BASE_M;
+                    write_joint    <= 3'd0;
+                    then_step      <= 1'b1;
                     step_copy      <= 1'b1;
                     step_node_base <= BASE_M;
-                    return_state <= S_VALIDATE;
-                    after_write  <= S_ROOT_CHECKED;
-                    state        <= S_STEP_WAIT;
+                    return_state   <= S_VALIDATE;
+                    after_write    <= S_ROOT_CHECKED;
+                    state          <= S_CFG_WRITE;
                 end
 
                 S_ROOT_CHECKED: begin
@@ -548,21 +609,33 @@ module rrt_sequencer (
                 end
 
                 // EXTEND
+                // First iteration of a query; the later ones come from S_ITER_END
+                // with their draw already requested.
                 S_ITER: begin
+                    connect_ready   <= 1'b0;
                     iterations      <= iterations + 17'd1;
                     sampler_request <= 1'b1;
+                    draw_tree       <= active_tree;
+                    draw_pending    <= 1'b1;
                     state           <= S_SAMPLE_WAIT;
                 end
 
+                // The next iteration's draw is requested as soon as this one is
+                // taken. Each iteration still draws once, in order, for its own tree.
                 S_SAMPLE_WAIT: begin
-                    if (sampler_done) begin
-                        write_base  <= BASE_T;
-                        write_joint <= 3'd0;
-                        after_write <= S_EXT_SEARCH;
+                    if (draw_ready) begin
+                        draw_ready      <= 1'b0;
+                        sampler_request <= 1'b1;
+                        draw_tree       <= !active_tree;
+                        draw_pending    <= 1'b1;
+                        write_base      <= BASE_T;
+                        write_joint     <= 3'd0;
+                        then_search     <= 1'b1;
+                        nn_tree         <= active_tree;
+                        return_state    <= S_EXT_NEAREST;
                         if (sampler_biased) begin
                             access_tree  <= !active_tree;
                             access_index <= 9'd0;
-                            return_state <= S_CFG_WRITE;
                             state        <= S_NODE_READ;
                         end else begin
                             cfg_stage <= sample;
@@ -571,32 +644,17 @@ module rrt_sequencer (
                     end
                 end
 
-                S_EXT_SEARCH: begin
-                    nn_start     <= 1'b1;
-                    nn_tree      <= active_tree;
-                    return_state <= S_EXT_NEAREST;
-                    state        <= S_SEARCH_WAIT;
-                end
-
                 S_EXT_NEAREST: begin
-                    index_n      <= nn_nearest;
-                    access_tree  <= active_tree;
-                    access_index <= nn_nearest;
-                    write_base   <= BASE_M;
-                    write_joint  <= 3'd0;
-                    after_write  <= S_EXT_STEP;
-                    return_state <= S_CFG_WRITE;
-                    state        <= S_NODE_READ;
-                end
-
-                S_EXT_STEP: begin
-                    step_cycles    <= 3'd0;
-                    early_check    <= 1'b0;
-                    step_start     <= 1'b1;
+                    index_n        <= nn_nearest;
+                    access_tree    <= active_tree;
+                    access_index   <= nn_nearest;
+                    write_base     <= BASE_M;
+                    write_joint    <= 3'd0;
+                    then_step      <= 1'b1;
                     step_copy      <= 1'b0;
                     step_node_base <= BASE_M;
-                    return_state <= S_EXT_STEPPED;
-                    state        <= S_STEP_WAIT;
+                    return_state   <= S_EXT_STEPPED;
+                    state          <= S_NODE_READ;
                 end
 
                 S_EXT_STEPPED: begin
@@ -621,43 +679,44 @@ module rrt_sequencer (
                 end
 
                 S_EXT_INSERTED: begin
-                    index_qa <= new_index;
+                    index_qa      <= new_index;
+                    connect_ready <= 1'b0;
                     if ((active_tree ? count_goal : count_start) == 10'd512) begin
-                        outcome <= OUT_TREE_FULL;
-                        state   <= S_END;
+                        outcome    <= OUT_TREE_FULL;
+                        abort_next <= S_END;
+                        state      <= next_fk ? S_ABORT : S_END;
+                    end else if (connect_ready) begin
+                        connect_first <= 1'b1;
+                        state         <= S_CONN_INSERTED;
                     end else begin
-                        cfg_stage   <= q_hold;
-                        write_base  <= BASE_T;
-                        write_joint <= 3'd0;
-                        after_write <= S_CONN_SEARCH;
-                        state       <= S_CFG_WRITE;
+                        cfg_stage    <= q_hold;
+                        write_base   <= BASE_T;
+                        write_joint  <= 3'd0;
+                        then_search  <= 1'b1;
+                        nn_tree      <= !active_tree;
+                        return_state <= S_CONN_NEAREST;
+                        state        <= S_CFG_WRITE;
                     end
                 end
 
                 // CONNECT
-                S_CONN_SEARCH: begin
-                    nn_start     <= 1'b1;
-                    nn_tree      <= !active_tree;
-                    return_state <= S_CONN_NEAREST;
-                    state        <= S_SEARCH_WAIT;
-                end
-
                 S_CONN_NEAREST: begin
                     index_m        <= nn_nearest;
+                    access_tree    <= !active_tree;
+                    access_index   <= nn_nearest;
+                    write_base     <= BASE_M;
+                    write_joint    <= 3'd0;
+                    then_step      <= 1'b1;
+                    step_copy      <= 1'b0;
                     step_node_base <= BASE_M;
-                    access_tree  <= !active_tree;
-                    access_index <= nn_nearest;
-                    write_base   <= BASE_M;
-                    write_joint  <= 3'd0;
-                    after_write  <= S_CONN_STEP;
-                    return_state <= S_CFG_WRITE;
-                    state        <= S_NODE_READ;
+                    return_state   <= preparing ? S_PREPARED : S_CONN_STEPPED;
+                    state          <= S_NODE_READ;
                 end
 
                 S_CONN_STEP: begin
-                    step_cycles    <= 3'd0;
-                    early_check    <= 1'b0;
+                    early_check  <= 1'b0;
                     step_start   <= 1'b1;
+                    step_watch   <= 1'b1;
                     step_copy    <= 1'b0;
                     return_state <= S_CONN_STEPPED;
                     state        <= S_STEP_WAIT;
@@ -685,7 +744,9 @@ module rrt_sequencer (
                 end
 
                 S_CONN_INSERTED: begin
-                    index_m <= new_index;
+                    connect_first <= 1'b0;
+                    if (!connect_first)
+                        index_m <= new_index;
                     if (next_step && !next_step_done) begin
                         state <= S_CONN_INSERTED;
                     end else if ((active_tree ? count_start : count_goal) == 10'd512) begin
@@ -704,7 +765,8 @@ module rrt_sequencer (
                         next_step_done <= 1'b0;
                         next_fk        <= 1'b0;
                         hit_seen       <= 1'b0;
-                        check_start    <= 1'b1;
+                        check_next     <= 1'b0;
+                        check_start    <= !check_next;
                         after_write    <= S_CONN_VALID;
                         state          <= S_CHECK_WAIT;
                     end else begin
@@ -718,8 +780,10 @@ module rrt_sequencer (
                         outcome <= OUT_LIMIT;
                         state   <= S_END;
                     end else begin
-                        active_tree <= !active_tree;
-                        state       <= S_ITER;
+                        active_tree   <= !active_tree;
+                        connect_ready <= 1'b0;
+                        iterations    <= iterations + 17'd1;
+                        state         <= S_SAMPLE_WAIT;
                     end
                 end
 
@@ -810,7 +874,7 @@ module rrt_sequencer (
                         beat_valid  <= 1'b1;
                         beat_data   <= {beat_last, path_length == 11'd0, 14'd0, beat_stage};
                         path_length <= path_length + 11'd1;
-                        state       <= beat_last ? S_DRAIN : S_START_READ;
+                        state       <= beat_last ? S_DRAIN : S_START_CAPTURE;
                     end
                 end
 
@@ -827,10 +891,25 @@ module rrt_sequencer (
                 end
 
                 // SUBROUTINE: WRITE cfg_stage TO THE REGISTER FILE
+                // A search may start once joints 0 to 2 are written, and a step
+                // as joint 0 is written, because each reads a joint no earlier
+                // than the cycle it lands in, through the write bypass. The step
+                // writes Q only after the last joint here.
                 S_CFG_WRITE: begin
+                    if (then_search && write_joint == 3'd2) begin
+                        nn_start      <= 1'b1;
+                        search_active <= 1'b1;
+                    end
+                    if (then_step && write_joint == 3'd0) begin
+                        step_start  <= 1'b1;
+                        step_watch  <= !preparing;
+                        early_check <= 1'b0;
+                    end
                     if (write_joint == 3'd6) begin
                         write_joint <= 3'd0;
-                        state       <= after_write;
+                        then_search <= 1'b0;
+                        then_step   <= 1'b0;
+                        state       <= then_search ? S_SEARCH_WAIT : then_step ? S_STEP_WAIT : after_write;
                     end else begin
                         write_joint <= write_joint + 3'd1;
                     end
@@ -844,7 +923,7 @@ module rrt_sequencer (
                 S_NODE_CAPTURE: begin
                     cfg_stage    <= access_node_word[111:0];
                     parent_stage <= access_node_word[120:112];
-                    state        <= return_state;
+                    state        <= S_CFG_WRITE;
                 end
 
                 // SUBROUTINE: SEARCH
@@ -854,17 +933,7 @@ module rrt_sequencer (
                 end
 
                 // SUBROUTINE: STEP
-                // The step writes joint j of Q six cycles after reading it, and
-                // the kinematics reads joint j two cycles after its start, so a
-                // start five cycles into the step never reads a stale angle.
                 S_STEP_WAIT: begin
-                    if (step_cycles != 3'd7)
-                        step_cycles <= step_cycles + 3'd1;
-                    if (step_cycles == 3'd4 && obs_count != 8'd0 && !fk_busy && !check_busy) begin
-                        fk_start    <= 1'b1;
-                        check_start <= 1'b1;
-                        early_check <= 1'b1;
-                    end
                     if (step_done)
                         state <= return_state;
                 end
@@ -878,7 +947,7 @@ module rrt_sequencer (
                 end
 
                 S_ABORT_WAIT: begin
-                    if (!fk_busy && !check_busy && !fk_abort && !check_abort)
+                    if (!check_busy && !fk_abort && !check_abort)
                         state <= abort_next;
                 end
 
@@ -898,7 +967,7 @@ module rrt_sequencer (
                     end else if (obs_count == 8'd0) begin
                         valid <= 1'b1;
                         state <= after_write;
-                    end else begin
+                    end else if (!fk_busy && !check_busy) begin
                         fk_start    <= 1'b1;
                         check_start <= 1'b1;
                         state       <= S_CHECK_WAIT;
@@ -910,7 +979,7 @@ module rrt_sequencer (
                 // unit is free, so a valid Q is followed by a check with its
                 // first pass ready. A hit discards both.
                 S_CHECK_WAIT: begin
-                    if (after_write == S_CONN_VALID && !next_step && !hit_seen && fk_age >= 4'd10) begin
+                    if (after_write == S_CONN_VALID && !next_step && !hit_seen && !check_start && fk_age >= 4'd10) begin
                         if (!check_hold) begin
                             check_hold <= 1'b1;
                             hold_count <= 4'd9;
@@ -928,11 +997,39 @@ module rrt_sequencer (
                         next_fk  <= 1'b1;
                     end
 
-                    if (check_done) begin
-                        check_hit_q <= check_hit;
-                        pairs       <= pairs + {20'd0, check_pairs};
-                        state       <= S_FK_WAIT;
+                    // The extend's kinematics is done once its last pass is taken, so the
+                    // connect's search, node load and step can use the ports while the
+                    // check streams its last passes.
+                    if (after_write == S_EXT_VALID && !connect_ready && !hit_seen && !check_hit_now &&
+                        !check_over && !check_done && check_busy && !fk_busy && !fk_start) begin
+                        preparing    <= 1'b1;
+                        cfg_stage    <= q_hold;
+                        write_base   <= BASE_T;
+                        write_joint  <= 3'd0;
+                        then_search  <= 1'b1;
+                        nn_tree      <= !active_tree;
+                        return_state <= S_CONN_NEAREST;
+                        state        <= S_CFG_WRITE;
                     end
+
+                    // A clean connect check starts the next one at once, unless the insert
+                    // fills the tree; the insert runs beside it.
+                    if (check_done && !check_hit && after_write == S_CONN_VALID && next_fk && !fk_start &&
+                        (active_tree ? count_start : count_goal) != 10'd511) begin
+                        check_start <= 1'b1;
+                        check_next  <= 1'b1;
+                    end
+
+                    if (check_done || (check_over && !check_start))
+                        state <= S_FK_WAIT;
+                end
+
+                S_PREPARED: begin
+                    preparing      <= 1'b0;
+                    connect_ready  <= 1'b1;
+                    next_step      <= 1'b1;
+                    next_step_done <= 1'b1;
+                    state          <= S_CHECK_WAIT;
                 end
 
                 // A hit can meet the start of the next step's kinematics in one
@@ -948,10 +1045,10 @@ module rrt_sequencer (
                         valid       <= 1'b0;
                         abort_next  <= after_write;
                         state       <= S_ABORT;
-                    end else if (!fk_busy && !fk_start) begin
+                    end else begin
                         early_check <= 1'b0;
-                        valid <= !check_hit_q;
-                        state <= after_write;
+                        valid       <= !check_hit_q;
+                        state       <= (check_hit_q && after_write != S_ROOT_CHECKED) ? S_ITER_END : after_write;
                     end
                 end
 
