@@ -149,8 +149,8 @@ ci-place: global-place
 # SIGN-OFF
 # Every stage from synthesis to GDS that is missing or older than its inputs
 # (all of them in a clean checkout; 'make clean-flow' forces it), then every
-# group of checks. The project's own checks run after it, each a make target
-# in OWN_CHECKS that reads the final database as PLACED.
+# group of checks. The project's own checks run after it whatever its verdict,
+# each a make target in OWN_CHECKS that reads the final database as PLACED.
 OWN_CHECKS ?= check-scan own-checks
 
 # The variant that is signed off: 'base' straight from the flow, or 'eco' after
@@ -164,11 +164,13 @@ signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
 	$(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),$(MAKE) --no-print-directory eco)
-	signoff run signoff/cardinal_rrt.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/full -j 8
+	status=0; \
+	signoff run signoff/cardinal_rrt.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-			PLACED=$(WORK_HOME)/results/asap7/cardinal_rrt/$(SIGNOFF_VARIANT)/6_final.odb || exit 1; \
-	done
+			PLACED=$(WORK_HOME)/results/asap7/cardinal_rrt/$(SIGNOFF_VARIANT)/6_final.odb || status=1; \
+	done; \
+	exit $$status
 
 # CLEAN
 .PHONY: clean-flow
