@@ -102,8 +102,12 @@ First review
        against a 50 ps hold requirement.
      - Measure on the first placed and clocked run, and adjust the macro
        branch before adding buffers.
-     - Clock-tree run record: at FF the macro clocks lead by 8.5 to 24.5 ps
-       and the worst macro input hold is +29.7 ps, so no buffer was needed
+     - Clock-tree run record (runs/004): at FF the macro clocks lead by 8.5
+       to 24.5 ps and the worst macro input hold is +29.7 ps, so no buffer
+       was needed. In the full run (runs/005) they lead by 21 to 42 ps and
+       the worst is +19.4 ps before repair. Sign-off on the routed block
+       reads +10.3 ps at FF for the worst macro input (u_obstacles wd_in[5]),
+       with the 50 ps requirement included.
 
 Second review
 -------------

@@ -42,9 +42,11 @@ by 10% in our constraints.
 Outline
 -------
 
-The die is 225.720 x 181.440 um, the core 221.400 x 177.120 um (1.25:1) with
-a 2.160 um margin on every side. The core was sized so that standard cells and
-macros fill 52% of it after synthesis.
+The core is sized so that standard cells and macros fill 52% of it after
+synthesis, at 1.25:1, with a 2.160 um margin on every side. For the frozen
+RTL that gives a core of 221.724 x 177.390 um and a die of 226.044 x
+181.710 um. The layout that has been signed off so far comes from the RTL
+before the last sequencer change and is 225.720 x 181.440 um.
 
 Clocks and resets
 -----------------

@@ -79,3 +79,21 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      -
      -
      - 12,750
+   * - 005 first full sign-off, variant base
+     - 3a3eaa2 (flow), 96cd5ea (sign-off)
+     - GDS, sign-off in both modes at SS, TT and FF
+     - -9.5 (sign-off)
+     - -18.1
+     - -0.9
+     - 0 at global route
+     - 0 (router), 0 (deck)
+     - 13,898 routed
+   * - 007 frozen RTL, placement
+     - a703db8
+     - detailed placement, CI checks of a placed block
+     - +19.1
+     - 0
+     - -10.9
+     -
+     -
+     - 12,774
