@@ -97,3 +97,12 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      -
      -
      - 12,774
+   * - 006 ECO on the routed block, stopped
+     - 71c1ee9
+     - ECO detailed routing, pass 1 of the incremental route
+     - -9.5 before the repair
+     - -18.1
+     - -0.9 (sign-off) before the repair
+     -
+     - 1,029 at 70% of pass 1
+     -

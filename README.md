@@ -25,8 +25,11 @@ on two register-file nets exceed the 320 ps slew limit, and the configuration
 did not yet list the unread input bits or the recoded register-port state
 machine. The last two are listed now, and a run of those two checks on the
 same layout passes. The timing and slew misses are for the ECO stage
-(`make eco`), whose run on this layout had not finished when these figures
-were taken. The throughput goal and the record of figures are open as well.
+(`make eco`). Its first run on this layout (runs/006) repaired them in the
+flow's view with 43 buffers and 23 resized cells, but was stopped in the
+second pass of its incremental route (1,029 markers left), so no repaired
+layout has been signed off. The throughput goal and the record of figures
+are open as well.
 
 The layout figures come from the RTL of commits `22e1014` to `96cd5ea`. Commit
 `a703db8` then changed the sequencer for throughput (604 to 563 cycles); that
@@ -136,7 +139,9 @@ chains in the database. Each was seen to fail on a broken input.
 
 * Timing closure on the routed block: the ECO stage repairs setup, slew and
   hold (with a 15 ps margin, since the flow's view reads hold about 8 ps more
-  optimistic than sign-off) and routes the touched nets again.
+  optimistic than sign-off) and routes the touched nets again. Its incremental
+  route took 40 minutes a pass on four threads (runs/006); unchanged cells
+  are to be locked during its detailed placement.
 * The layout of the frozen RTL (`a703db8`), which has been placed but not
   routed.
 * The throughput target: 563 against 544. After a hit the next extend's
