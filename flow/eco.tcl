@@ -54,7 +54,24 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+# LEGALIZE NEW CELLS ONLY
+# Cells that the repair left alone are locked, so that legalization moves only
+# new and resized ones and their neighbours keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO_PLACEMENT locked=[llength $locked]"
 check_placement
 
 # WIRES TO REDO

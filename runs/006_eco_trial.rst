@@ -54,3 +54,10 @@ For the next ECO: lock every cell that the repair did not add or resize
 around detailed placement, so that only new and resized cells move and fewer
 nets lose their wires; run the router on eight threads; and judge the result
 at its first pass before letting it continue.
+
+The first of these is in the ECO stage now: cells that the repair leaves
+alone are locked around detailed placement. A dry run of the stage's repair
+and legalization on a global-routed database (routing skipped) locked
+109,688 cells, placed every new one, and touched 166 nets where the same
+database had touched 215 without the lock.
+

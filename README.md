@@ -140,8 +140,9 @@ chains in the database. Each was seen to fail on a broken input.
 * Timing closure on the routed block: the ECO stage repairs setup, slew and
   hold (with a 15 ps margin, since the flow's view reads hold about 8 ps more
   optimistic than sign-off) and routes the touched nets again. Its incremental
-  route took 40 minutes a pass on four threads (runs/006); unchanged cells
-  are to be locked during its detailed placement.
+  route took 40 minutes a pass on four threads (runs/006); the stage now
+  locks unchanged cells during its detailed placement, which has not yet
+  been run on the routed block.
 * The layout of the frozen RTL (`a703db8`), which has been placed but not
   routed.
 * The throughput target: 563 against 544. After a hit the next extend's
