@@ -1,7 +1,8 @@
 # TARGETS
-set target_utilization 52.0
-set utilization_tolerance 1.0
-set target_aspect 1.25
+# The outline fixed at RTL freeze, in um.
+set target_die {226.044 181.710}
+set target_core {221.724 177.390}
+set max_utilization 60.0
 set keepout_um 20.0
 set top_layer M7
 set channel_um 9.0
@@ -58,17 +59,21 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
 set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
 set line [format "utilization at start %.2f%% (cells and macros %.1f um2, core %.3f x %.3f um)" \
     $utilization $start_area $core_width $core_height]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} { fail $line } else { pass $line }
-if {abs($::env(CORE_UTILIZATION_TARGET) * 100.0 - $target_utilization) > 1e-6} {
-    fail "flow setting CORE_UTILIZATION_TARGET is $::env(CORE_UTILIZATION_TARGET)"
-}
-
-if {abs($::env(CORE_ASPECT) - $target_aspect) > 1e-6} { fail "flow setting CORE_ASPECT is $::env(CORE_ASPECT)" }
+if {$utilization > $max_utilization} { fail $line } else { pass $line }
 if {abs($::env(KEEPOUT_UM) - $keepout_um) > 1e-6} { fail "flow setting KEEPOUT_UM is $::env(KEEPOUT_UM)" }
 
-set aspect [expr {$core_width / $core_height}]
-set line [format "core aspect %.4f (width to height)" $aspect]
-if {abs($aspect - $target_aspect) > 0.01} { fail $line } else { pass $line }
+# OUTLINE
+set die [$block getDieArea]
+set die_size [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+set core_size [list $core_width $core_height]
+foreach {what size target} [list die $die_size $target_die core $core_size $target_core] {
+    set line [format "%s %.3f x %.3f um (fixed outline %.3f x %.3f um)" $what {*}$size {*}$target]
+    if {abs([lindex $size 0] - [lindex $target 0]) > 1e-3 || abs([lindex $size 1] - [lindex $target 1]) > 1e-3} {
+        fail $line
+    } else {
+        pass $line
+    }
+}
 
 # KEEP-OUT
 set before $failures

@@ -92,6 +92,12 @@ load_ff = 5
 figure = "bench_validate_cycles"
 max = 544
 
+# Outline fixed at RTL freeze: die 226.044 x 181.710 um (core 221.724 x 177.390 um, 1.25:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 41070
+max = 41080
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
