@@ -60,9 +60,12 @@ override DONT_USE_CELLS += SDF* *_ASAP7_75t_SL
 endif
 
 # FLOORPLAN
-export CORE_UTILIZATION_TARGET = 0.52
-export CORE_ASPECT = 1.25
+# The outline was fixed at RTL freeze, where the frozen netlist filled 52% of
+# the core at an aspect of 1.25. A later netlist keeps it, and core_size.tcl
+# reports the utilization that it reaches.
 export CORE_MARGIN_UM = 2.16
+export CORE_AREA = 2.16 2.16 223.884 179.55
+export DIE_AREA = 0 0 226.044 181.71
 export KEEPOUT_UM = 20
 export SYNC_MODULES = rrt_sync
 
@@ -78,9 +81,16 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export PLACE_DENSITY = 0.62
+# Standard cells fill about 41% of the core left free by the macros and the
+# keep-out after placement. A target a little above that spreads them over the
+# whole core instead of packing the centre.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Extraction read up to 354 ps on register-file read nets whose estimate had
+# passed the 320 ps limit, so repair aims below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/stage_end.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/stage_end.tcl
@@ -94,7 +104,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ro
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired on placement estimates, so the margin covers the change
+# that routing brings. The flow and sign-off pick the same port reference.
+export HOLD_SLACK_MARGIN = 10
 # The SRAMs are clocked this far ahead of the registers' mean arrival at FF,
 # which pays for most of their 50 ps input hold.
 export SRAM_CLOCK_LEAD_PS = 40
@@ -112,5 +124,5 @@ $(RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/stage_end.tcl
 $(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(addprefix $(PROJECT_DIR)/scripts/,scan_stitch.tcl scan_util.tcl check_scan_chains.tcl)
-$(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(addprefix $(PROJECT_DIR)/scripts/,scan_reorder.tcl scan_util.tcl)
 $(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -2,10 +2,12 @@ source $::env(FLOW_DIR)/flow_util.tcl
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again now that the clocks are propagated, so that every port
-# budget counts from the mean clock arrival at the registers.
+# budget counts from the mean clock arrival at the registers. Wires must be
+# estimated first, or the reference register is picked from cell delays alone
+# (7.7 ps late at FF on the routed block).
 set ::clock_tree_built 1
-read_sdc $::env(CARDINAL_SDC)
 estimate_parasitics -placement
+read_sdc $::env(CARDINAL_SDC)
 
 set block [ord::get_db_block]
 
@@ -35,7 +37,7 @@ proc mean_register_latency_ps {clock scene} {
 # lies closest to SRAM_CLOCK_LEAD_PS ahead of the mean register arrival,
 # preferring nearby drivers. Only nets behind buffers qualify, never a gated
 # branch.
-proc best_tree_net {root_name pin_box target} {
+proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} {
     set block [ord::get_db_block]
     set best ""
     set best_score 1e9
@@ -49,11 +51,11 @@ proc best_tree_net {root_name pin_box target} {
             set next [[$driver findITerm Y] getNet]
             if {$next eq "NULL"} continue
             lappend pending $next
-            set arrival [latency_ps [$driver getName]/Y fast]
+            set arrival [latency_ps [$driver getName]/Y $scene]
             if {$arrival eq ""} continue
             lassign [$driver getLocation] x y
             set distance [dbu_to_um [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
-            set score [expr {abs($arrival - $target) + 0.3 * $distance}]
+            set score [expr {abs($arrival + $wire_ps_per_um * $distance - $target) + 0.3 * $distance}]
             if {$score < $best_score} {
                 set best_score $score
                 set best [list $next $arrival $distance]
@@ -62,6 +64,109 @@ proc best_tree_net {root_name pin_box target} {
     }
     return $best
 }
+
+# CLOCK GATE BALANCE
+# The tree builder balances the registers behind the clock gates against the
+# free registers only by levels. Each gate's clock input moves to the buffer
+# net of the free tree whose arrival at SS, plus the gate's own subtree, lies
+# closest to the free registers' mean arrival. The second pass corrects each
+# gate by the subtree delay that the first one measured.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc gate_arrivals {} {
+    set free {}
+    set gated [dict create]
+    dict for {pin scenes} [dict get [::clock_arrival::latencies] clk_core] {
+        if {![dict exists $scenes slow]} continue
+        set arrival [expr {[dict get $scenes slow] * 1e12}]
+        set gate [clock_gate_of [sta::sta_to_db_inst [$pin instance]]]
+        if {$gate eq ""} {
+            lappend free $arrival
+        } else {
+            dict lappend gated [$gate getName] $arrival
+        }
+    }
+    return [list $free $gated]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+set clock_root [[[$block findBTerm clk_core] getNet] getName]
+set ::gate_tolerance_ps 8.0
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    lassign [gate_arrivals] free gated
+    set free_mean [mean_of $free]
+    set spread {}
+    dict for {gate arrivals} $gated {
+        lappend spread [expr {[mean_of $arrivals] - $free_mean}]
+    }
+    set spread [lsort -real $spread]
+    puts [format "GATE_BALANCE pass %d free_mean_ss_ps=%.1f gates=%d gated_offset_ps min=%.1f max=%.1f" \
+        $pass $free_mean [dict size $gated] [lindex $spread 0] [lindex $spread end]]
+    set moved 0
+    dict for {gate arrivals} $gated {
+        if {abs([mean_of $arrivals] - $free_mean) < $::gate_tolerance_ps} continue
+        set inst [$block findInst $gate]
+        set input [$inst findITerm CLK]
+        set subtree [expr {[mean_of $arrivals] - [latency_ps $gate/CLK slow]}]
+        set target [expr {$free_mean - $subtree}]
+        set best [best_tree_net $clock_root [$input getBBox] $target slow 0.15]
+        if {$best eq ""} {
+            utl::error FLW 921 "No clock buffer net found for $gate"
+        }
+        set net [lindex $best 0]
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+            incr moved
+        }
+    }
+    puts "GATE_BALANCE pass $pass moved $moved gates"
+}
+estimate_parasitics -placement
+lassign [gate_arrivals] free gated
+set free_mean [mean_of $free]
+set spread {}
+dict for {gate arrivals} $gated { lappend spread [expr {[mean_of $arrivals] - $free_mean}] }
+set spread [lsort -real $spread]
+puts [format "GATE_BALANCE result free_mean_ss_ps=%.1f gated_offset_ps min=%.1f max=%.1f" \
+    $free_mean [lindex $spread 0] [lindex $spread end]]
+
+# Tree buffers that fed only moved gates
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set again 1
+        }
+    }
+}
+puts "GATE_BALANCE removed $removed clock buffers left without loads"
 
 set mean_fast [mean_register_latency_ps clk_core fast]
 set lead $::env(SRAM_CLOCK_LEAD_PS)
@@ -139,8 +244,12 @@ puts [format "W1 worst macro input hold at FF before repair: %.1f ps" [sta::time
 report_checks -path_delay min -scenes fast -to $macro_pins -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -to $macro_pins
 
+source $::env(PROJECT_DIR)/scripts/scan_reorder.tcl
+
 # TIMING REPAIR
+# The gates and SRAMs have moved on the tree, so the port budgets are read again.
 estimate_parasitics -placement
+read_sdc $::env(CARDINAL_SDC)
 repair_timing_helper
 detailed_placement
 global_connect

@@ -3,9 +3,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(CARDINAL_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
@@ -15,6 +12,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# The port budgets' reference register is picked from the extracted arrivals.
+# Read before the SPEF, the pick was 7.7 ps late at FF and hid a hold miss.
+set ::clock_tree_built 1
+read_sdc $::env(CARDINAL_SDC)
+set_propagated_clock [all_clocks]
 
 proc report_eco {stage} {
     puts [format "ECO_TIMING stage=%s setup_wns_ps=%.1f setup_tns_ps=%.1f hold_wns_ps=%.1f hold_tns_ps=%.1f" $stage \
@@ -121,4 +124,5 @@ write_spef $::env(ECO_OUT)/eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_OUT)/eco.spef
 }
+read_sdc $::env(CARDINAL_SDC)
 report_eco after

@@ -2,32 +2,6 @@ source $::env(FLOW_DIR)/flow_util.tcl
 
 source $::env(PROJECT_DIR)/scripts/scan_util.tcl
 
-# SCAN PINS AHEAD
-# The SI pins and scan output buffers that a net reaches, through buffers
-# added by repair.
-proc scan_loads {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDF* $master] && $pin eq "SI"} {
-                lappend found $inst
-            } elseif {[string match scan_output_* [$inst getName]]} {
-                lappend found $inst
-            } elseif {[regexp {^(BUF|HB)} $master]} {
-                set next [[$inst findITerm Y] getNet]
-                if {$next ne "NULL"} { lappend pending $next }
-            }
-        }
-    }
-    return $found
-}
-
 # CHAINS
 # Each chain is walked from its input buffer to its output buffer. Every scan
 # flop must lie on exactly one chain, with one clock along it, and no chain

@@ -55,6 +55,41 @@ dict for {clock pins} [::clock_arrival::latencies $macros] {
         [expr {[lindex $values end] * 1e12}] [expr {([lindex $values end] - [lindex $values 0]) * 1e12}]]
 }
 
+# GATED AND FREE BRANCHES
+# A register is gated when a clock gate lies between it and the port.
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+dict for {clock pins} [::clock_arrival::latencies $macros] {
+    set branches [dict create gated {} free {}]
+    dict for {pin scenes} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict lappend branches [expr {[behind_gate $inst] ? "gated" : "free"}] [lindex [dict values $scenes] 0]
+    }
+    dict for {branch values} $branches {
+        if {![llength $values]} continue
+        set values [lsort -real $values]
+        set total 0.0
+        foreach value $values { set total [expr {$total + $value}] }
+        puts [format "CLOCK_REPORT corner=%s clock=%s branch=%s registers=%d insertion_min_ps=%.1f insertion_mean_ps=%.1f insertion_max_ps=%.1f" \
+            $corner $clock $branch [llength $values] [expr {[lindex $values 0] * 1e12}] \
+            [expr {$total / [llength $values] * 1e12}] [expr {[lindex $values end] * 1e12}]]
+    }
+}
+
 # SRAM CLOCKS
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

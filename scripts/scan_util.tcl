@@ -24,3 +24,29 @@ proc scan_clock_root {inst} {
     }
     return ""
 }
+
+# SCAN PINS AHEAD
+# The SI pins and scan output buffers that a net reaches, through buffers
+# added by repair.
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend found $inst
+            } elseif {[string match scan_output_* [$inst getName]]} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} { lappend pending $next }
+            }
+        }
+    }
+    return $found
+}
