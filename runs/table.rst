@@ -106,3 +106,21 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      -
      - 1,029 at 70% of pass 1
      -
+   * - 008 trial A, placement spread, tree as before
+     - 613a0b2 with the placement settings of 84fc2e3
+     - clock tree with hold repair
+     - +34.3 (placed)
+     - 0
+     - -10.6 (placed)
+     -
+     -
+     - 12,822 placed
+   * - 008 trial B, scan order by leaf and balanced gates
+     - as trial A, tree scripts of 84fc2e3 with a 20 ps hold margin
+     - clock tree with hold repair
+     -
+     -
+     -
+     -
+     -
+     - 5,141 hold buffers against 9,269
