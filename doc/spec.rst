@@ -528,10 +528,16 @@ Sizes
    * - macros
      - 7,383
 
-The standard-cell area comes from the first synthesis, and the core is sized
-so that cells and macros fill 52% of it at the start. The outline is 1.25:1
-(width to height), with the keep-out included in the core. The figures are in
-the README with the run that gave them.
+The outline was fixed at RTL freeze, where cells and macros filled 52% of the
+core at the start. The core is 221.724 x 177.390 um (1.25:1, width to height)
+and the die 226.044 x 181.710 um, with the keep-out included in the core. A
+later netlist keeps this outline, and the utilization that it reaches is
+reported with the floorplan and given in the README with its run.
+
+The planned size is about 100,000 cells at two lanes. Trial synthesis gave
+about twice the first estimate of 50,000 cells at every lane count, so the
+estimate was revised. The count by unit of the routed netlist is in the
+README.
 
 Placement
 ~~~~~~~~~

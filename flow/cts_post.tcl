@@ -11,24 +11,9 @@ read_sdc $::env(CARDINAL_SDC)
 
 set block [ord::get_db_block]
 
-proc latency_ps {pin_name scene} {
-    set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
-    dict for {clock scenes} [::clock_arrival::at_vertex $vertex rise] {
-        if {[dict exists $scenes $scene]} { return [expr {[dict get $scenes $scene] * 1e12}] }
-    }
-    return ""
-}
+source $::env(FLOW_DIR)/clock_util.tcl
 
-proc mean_register_latency_ps {clock scene} {
-    set total 0.0
-    set count 0
-    dict for {pin scenes} [dict get [::clock_arrival::latencies] $clock] {
-        if {![dict exists $scenes $scene]} continue
-        set total [expr {$total + [dict get $scenes $scene]}]
-        incr count
-    }
-    return [expr {$total / max(1, $count) * 1e12}]
-}
+source $::env(FLOW_DIR)/clock_gate_balance.tcl
 
 # SRAM CLOCK BRANCH
 # Each SRAM gets a buffer of its own beside its clock pin, because the pin
@@ -37,137 +22,6 @@ proc mean_register_latency_ps {clock scene} {
 # lies closest to SRAM_CLOCK_LEAD_PS ahead of the mean register arrival,
 # preferring nearby drivers. Only nets behind buffers qualify, never a gated
 # branch.
-proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} {
-    set block [ord::get_db_block]
-    set best ""
-    set best_score 1e9
-    set pending [list [$block findNet $root_name]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            set driver [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-            if {[string match *_clock_buffer [$driver getName]]} continue
-            set next [[$driver findITerm Y] getNet]
-            if {$next eq "NULL"} continue
-            lappend pending $next
-            set arrival [latency_ps [$driver getName]/Y $scene]
-            if {$arrival eq ""} continue
-            lassign [$driver getLocation] x y
-            set distance [dbu_to_um [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
-            set score [expr {abs($arrival + $wire_ps_per_um * $distance - $target) + 0.3 * $distance}]
-            if {$score < $best_score} {
-                set best_score $score
-                set best [list $next $arrival $distance]
-            }
-        }
-    }
-    return $best
-}
-
-# CLOCK GATE BALANCE
-# The tree builder balances the registers behind the clock gates against the
-# free registers only by levels. Each gate's clock input moves to the buffer
-# net of the free tree whose arrival at SS, plus the gate's own subtree, lies
-# closest to the free registers' mean arrival. The second pass corrects each
-# gate by the subtree delay that the first one measured.
-proc clock_gate_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-proc gate_arrivals {} {
-    set free {}
-    set gated [dict create]
-    dict for {pin scenes} [dict get [::clock_arrival::latencies] clk_core] {
-        if {![dict exists $scenes slow]} continue
-        set arrival [expr {[dict get $scenes slow] * 1e12}]
-        set gate [clock_gate_of [sta::sta_to_db_inst [$pin instance]]]
-        if {$gate eq ""} {
-            lappend free $arrival
-        } else {
-            dict lappend gated [$gate getName] $arrival
-        }
-    }
-    return [list $free $gated]
-}
-
-proc mean_of {values} {
-    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
-}
-
-set clock_root [[[$block findBTerm clk_core] getNet] getName]
-set ::gate_tolerance_ps 8.0
-foreach pass {1 2} {
-    estimate_parasitics -placement
-    lassign [gate_arrivals] free gated
-    set free_mean [mean_of $free]
-    set spread {}
-    dict for {gate arrivals} $gated {
-        lappend spread [expr {[mean_of $arrivals] - $free_mean}]
-    }
-    set spread [lsort -real $spread]
-    puts [format "GATE_BALANCE pass %d free_mean_ss_ps=%.1f gates=%d gated_offset_ps min=%.1f max=%.1f" \
-        $pass $free_mean [dict size $gated] [lindex $spread 0] [lindex $spread end]]
-    set moved 0
-    dict for {gate arrivals} $gated {
-        if {abs([mean_of $arrivals] - $free_mean) < $::gate_tolerance_ps} continue
-        set inst [$block findInst $gate]
-        set input [$inst findITerm CLK]
-        set subtree [expr {[mean_of $arrivals] - [latency_ps $gate/CLK slow]}]
-        set target [expr {$free_mean - $subtree}]
-        set best [best_tree_net $clock_root [$input getBBox] $target slow 0.15]
-        if {$best eq ""} {
-            utl::error FLW 921 "No clock buffer net found for $gate"
-        }
-        set net [lindex $best 0]
-        if {[$input getNet] ne $net} {
-            $input disconnect
-            $input connect $net
-            incr moved
-        }
-    }
-    puts "GATE_BALANCE pass $pass moved $moved gates"
-}
-estimate_parasitics -placement
-lassign [gate_arrivals] free gated
-set free_mean [mean_of $free]
-set spread {}
-dict for {gate arrivals} $gated { lappend spread [expr {[mean_of $arrivals] - $free_mean}] }
-set spread [lsort -real $spread]
-puts [format "GATE_BALANCE result free_mean_ss_ps=%.1f gated_offset_ps min=%.1f max=%.1f" \
-    $free_mean [lindex $spread 0] [lindex $spread end]]
-
-# Tree buffers that fed only moved gates
-set removed 0
-set again 1
-while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            incr removed
-            set again 1
-        }
-    }
-}
-puts "GATE_BALANCE removed $removed clock buffers left without loads"
-
 set mean_fast [mean_register_latency_ps clk_core fast]
 set lead $::env(SRAM_CLOCK_LEAD_PS)
 puts [format "SRAM_CLOCK register mean at FF %.1f ps, lead %.1f ps" $mean_fast $lead]

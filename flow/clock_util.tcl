@@ -1,0 +1,90 @@
+# CLOCK ARRIVALS
+proc latency_ps {pin_name scene} {
+    set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+    dict for {clock scenes} [::clock_arrival::at_vertex $vertex rise] {
+        if {[dict exists $scenes $scene]} { return [expr {[dict get $scenes $scene] * 1e12}] }
+    }
+    return ""
+}
+
+proc mean_register_latency_ps {clock scene} {
+    set total 0.0
+    set count 0
+    dict for {pin scenes} [dict get [::clock_arrival::latencies] $clock] {
+        if {![dict exists $scenes $scene]} continue
+        set total [expr {$total + [dict get $scenes $scene]}]
+        incr count
+    }
+    return [expr {$total / max(1, $count) * 1e12}]
+}
+
+# TREE NETS
+# The buffer net of the free tree below root_name whose arrival in the scene,
+# plus an estimate of the wire to the pin, lies closest to the target,
+# preferring nearby drivers. Gated branches and SRAM branch buffers never
+# qualify.
+proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} {
+    set block [ord::get_db_block]
+    set best ""
+    set best_score 1e9
+    set pending [list [$block findNet $root_name]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            if {[string match *_clock_buffer [$driver getName]]} continue
+            set next [[$driver findITerm Y] getNet]
+            if {$next eq "NULL"} continue
+            lappend pending $next
+            set arrival [latency_ps [$driver getName]/Y $scene]
+            if {$arrival eq ""} continue
+            lassign [$driver getLocation] x y
+            set distance [dbu_to_um [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
+            set score [expr {abs($arrival + $wire_ps_per_um * $distance - $target) + 0.3 * $distance}]
+            if {$score < $best_score} {
+                set best_score $score
+                set best [list $next $arrival $distance]
+            }
+        }
+    }
+    return $best
+}
+
+# CLOCK GATES
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc gate_arrivals {} {
+    set free {}
+    set gated [dict create]
+    dict for {pin scenes} [dict get [::clock_arrival::latencies] clk_core] {
+        if {![dict exists $scenes slow]} continue
+        set arrival [expr {[dict get $scenes slow] * 1e12}]
+        set gate [clock_gate_of [sta::sta_to_db_inst [$pin instance]]]
+        if {$gate eq ""} {
+            lappend free $arrival
+        } else {
+            dict lappend gated [$gate getName] $arrival
+        }
+    }
+    return [list $free $gated]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
