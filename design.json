@@ -70,7 +70,10 @@
       "+test=bias",
       "+test=resets",
       "+test=capacity",
-      "+test=protect"
+      "+test=protect",
+      "+test=hits",
+      "+test=nearest",
+      "+test=restarts"
     ]
   },
   "spec": "doc/spec.rst",

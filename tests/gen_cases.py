@@ -7,6 +7,7 @@
 # drivers work through their queues; every other command blocks the stream.
 # Register accesses are issued on clk_reg, everything else counts clk_core.
 
+import copy
 import glob
 import math
 import os
@@ -325,6 +326,169 @@ def run(scene, start, goal):
     trace = []
     result = model.run_query(scene, start, goal, trace)
     return result, Analysis(scene, start, goal, result, trace)
+
+
+# EVENTS OF THE PREPARED EXTEND
+# The next extend's search runs during a check, so what matters is where a hit
+# falls, which searches follow a hit, and how the inserts of the connect that
+# ended in the hit change the answer of that search.
+
+EVENT_NAMES = (
+    "hit_first_extend", "hit_first_connect", "hit_last_extend", "hit_last_connect",
+    "hit_short_extend", "hit_short_connect", "hit_late_pass",
+    "after_hit", "after_hit_twice", "biased_after_hit", "scan_after_hit", "largest_scan_after_hit",
+    "join", "full_after_hit", "limit_after_hit",
+    "own_bucket", "neighbour_bucket", "empty_key_bucket", "winner_evicted", "eviction_before_hit",
+    "tie_new_node", "tie_later_lower",
+)
+
+
+def prepared_change(count, before, inserted, tree, key, index):
+    """Counts how the last insert into the tree, made after its state before, changes the nearest
+    node to key."""
+    b = model.bucket_of(key)
+    winner_before = before.nearest(key)
+    new_bucket = model.bucket_of(tree.configs[inserted])
+    if before.occupied[new_bucket] and before.count[new_bucket] == model.BUCKET_SLOTS:
+        count["eviction_before_hit"] += 1
+        if before.slots[new_bucket][before.pointer[new_bucket]] == winner_before:
+            count["winner_evicted"] += 1
+    if index == inserted and winner_before != inserted:
+        if before.occupied[b]:
+            count["own_bucket"] += new_bucket == b
+        elif tree.occupied[b]:
+            count["empty_key_bucket"] += 1
+        else:
+            count["neighbour_bucket"] += 1
+    ranked = sorted((model.dist2(key, tree.configs[i]), i) for i in tree.candidates(key))
+    if len(ranked) > 1 and ranked[0][0] == ranked[1][0] and inserted in (ranked[0][1], ranked[1][1]):
+        count["tie_new_node"] += 1
+
+
+class Events:
+    """Events of one query, rebuilt from the model's trace on mirror trees."""
+
+    def __init__(self, scene, start, goal, trace, stale=None):
+        self.count = dict.fromkeys(EVENT_NAMES, 0)
+        self.stuck_high = [set(), set()]
+        self.stuck_low = [set(), set()]
+        self.trees = [model._Tree(start), model._Tree(goal)]
+        if stale:
+            for tree, (slots, count, pointer) in zip(self.trees, stale):
+                tree.slots = [list(s) for s in slots]
+                tree.count = list(count)
+                tree.pointer = list(pointer)
+        self._walk(scene, trace)
+
+    def stale(self):
+        return [([list(s) for s in tree.slots], list(tree.count), list(tree.pointer)) for tree in self.trees]
+
+    def _walk(self, scene, trace):
+        obstacles = len(scene.obstacles)
+        lanes = scene.lanes
+        roots = (self.trees[0].configs[0], self.trees[1].configs[0])
+        pending = None
+        kind = "root"
+        active = 0
+        hit_ended = 0            # iterations in a row that ended in a hit
+        ended_in_hit = False
+        before_last = None       # tree B before the last insert of the connect, and that insert
+        prepared = None
+
+        for event in trace:
+            name = event[0]
+            if name == "iteration":
+                hit_ended = hit_ended + 1 if ended_in_hit else 0
+                prepared = before_last if ended_in_hit else None
+                ended_in_hit = False
+                before_last = None
+                kind = "extend"
+                if hit_ended:
+                    self.count["after_hit"] += 1
+                if hit_ended >= 2:
+                    self.count["after_hit_twice"] += 1
+            elif name == "sample":
+                active = event[1]
+                if hit_ended and scene.goal_bias and tuple(event[2]) == roots[1 - active]:
+                    self.count["biased_after_hit"] += 1
+                self.key = tuple(event[2])
+            elif name == "nearest":
+                tree_id, index = event[1], event[2]
+                tree = self.trees[tree_id]
+                key = self.key if kind == "extend" else pending
+                self._stuck(tree_id, key, index)
+                if kind == "extend" and hit_ended:
+                    if not self._occupied_near(tree, key):
+                        self.count["scan_after_hit"] += 1
+                        self.count["largest_scan_after_hit"] = max(self.count["largest_scan_after_hit"],
+                                                                   len(tree.configs))
+                    if prepared is not None and prepared[0] == tree_id:
+                        prepared_change(self.count, prepared[1], prepared[2], tree, key, index)
+            elif name == "validate":
+                pending = tuple(event[1])
+                valid, pairs = event[2], event[3]
+                if not valid and pairs and kind != "root":
+                    self._hit(kind, pairs, obstacles, lanes)
+                    ended_in_hit = True
+            elif name == "insert":
+                tree_id, index, parent = event[1], event[2], event[3]
+                tree = self.trees[tree_id]
+                if index == 0:
+                    tree.hash_insert(0)
+                    continue
+                if tree_id == active:
+                    kind = "connect"
+                else:
+                    before_last = (tree_id, copy.deepcopy(tree), index)
+                tree.add(pending, parent)
+                if len(tree.configs) == model.MAX_NODES and hit_ended:
+                    self.count["full_after_hit"] += 1
+            elif name == "join":
+                self.count["join"] += 1
+            elif name == "outcome":
+                if event[1] == model.OUTCOME_ITER_LIMIT and ended_in_hit:
+                    self.count["limit_after_hit"] += 1
+
+    def _hit(self, kind, pairs, obstacles, lanes):
+        slot = pairs // lanes - 1
+        if slot == 0:
+            self.count["hit_first_" + kind] += 1
+        if slot == model.SPHERES // lanes * obstacles - 1:
+            self.count["hit_last_" + kind] += 1
+        if obstacles <= 4:
+            self.count["hit_short_" + kind] += 1
+        if slot // obstacles >= model.SPHERES // lanes - 2:
+            self.count["hit_late_pass"] += 1
+
+    @staticmethod
+    def _occupied_near(tree, key):
+        b = model.bucket_of(key)
+        return tree.occupied[b] or any(tree.occupied[n] for n in model.neighbours(b))
+
+    @staticmethod
+    def _ranked(tree, key):
+        candidates = list(tree.candidates(key))
+        return candidates, sorted((model.dist2(key, tree.configs[i]), i) for i in candidates)
+
+    def _stuck(self, tree_id, key, index):
+        """Buckets whose occupied bit, held at 1 or at 0, would change this search's answer."""
+        tree = self.trees[tree_id]
+        candidates, ranked = self._ranked(tree, key)
+        if len(ranked) > 1 and ranked[0][0] == ranked[1][0]:
+            order = candidates.index(ranked[0][1]) > candidates.index(ranked[1][1])
+            self.count["tie_later_lower"] += order
+        b = model.bucket_of(key)
+        for bucket in [b] + model.neighbours(b):
+            held = tree.occupied[bucket]
+            if not held and tree.count[bucket] == 0:
+                continue
+            tree.occupied[bucket] = not held
+            try:
+                other = tree.nearest(key) if all(i < len(tree.configs) for i in tree.candidates(key)) else -1
+            finally:
+                tree.occupied[bucket] = held
+            if other != index:
+                (self.stuck_low if held else self.stuck_high)[tree_id].add(bucket)
 
 
 # STREAM WRITER
@@ -1723,8 +1887,436 @@ def run_protect():
     return st
 
 
+# DIRECTED CASES OF THE PREPARED EXTEND
+
+FAR = ((30000, 30000, 30000, 40), (-30000, 30000, -30000, 40), (30000, -30000, -30000, 40))
+
+
+def events_of(scene, start, goal, stale=None):
+    trace = []
+    result = model.run_query(scene, start, goal, trace)
+    return result, Analysis(scene, start, goal, result, trace), Events(scene, start, goal, trace, stale), trace
+
+
+def checks_of(trace):
+    """Configurations checked in trace order, each with its kind and its pass or fail."""
+    checks = []
+    kind = "root"
+    active = 0
+    for event in trace:
+        if event[0] == "iteration":
+            kind = "extend"
+        elif event[0] == "sample":
+            active = event[1]
+        elif event[0] == "insert" and event[2] > 0 and event[1] == active:
+            kind = "connect"
+        elif event[0] == "validate":
+            checks.append((kind, tuple(event[1]), event[2]))
+    return checks
+
+
+def sphere_obstacle(scene, target, sphere, clear, alone=False):
+    """An obstacle inside one link sphere of target, clear of every sphere of the configurations in
+    clear; with alone, clear of the target's other spheres as well."""
+    centres = model.sphere_centres(scene, target)
+    others = [model.sphere_centres(scene, cfg) for cfg in clear]
+    for radius in (60, 30, 12, 4):
+        obstacle = centres[sphere] + (radius,)
+        if not all(clear_of(scene, obstacle, other) for other in others):
+            continue
+        if alone and not clear_of(scene, obstacle, centres, skip=sphere):
+            continue
+        return obstacle
+    return None
+
+
+def placed_hit(scene, start, goal, kind, last, count):
+    """A scene whose first check of this kind (extend or connect) hits in the first slot of pass 0
+    or, with last, in the last slot of the last pass, with count obstacles, or None."""
+    far = list(FAR[:count - 1])
+    trial = copy_scene(scene, obstacles=far + [FAR[2]])
+    checks = checks_of(events_of(trial, start, goal)[3])
+    passed = [cfg for k, cfg, valid in checks if valid]
+    for k, target, valid in checks:
+        if k != kind:
+            continue
+        clear = [cfg for cfg in passed if cfg != target][:checks.index((k, target, valid)) + 1]
+        spheres = (14, 15) if last else (0, 1)
+        for sphere in spheres:
+            obstacle = sphere_obstacle(scene, target, sphere, clear, alone=last)
+            if obstacle is None:
+                continue
+            obstacles = far + [obstacle] if last else [obstacle] + far
+            return copy_scene(scene, obstacles=obstacles)
+        return None
+    return None
+
+
+def first_query(rng, scene, accept, tries=60):
+    for _ in range(tries):
+        start = free_config(rng, scene)
+        goal = free_config(rng, scene)
+        if accept(*run(scene, start, goal)):
+            return start, goal
+    return None
+
+
+def fast_next(st, scene, first, second, reload_scene=None):
+    """Two queries back to back: the second task waits behind the first, and IRQ.DONE is written as
+    soon as done_irq rises, so the second query begins a few tens of cycles after the first ends.
+    The first query's status and counters are checked where it runs alone."""
+    result1, analysis1 = expect(st, scene, *first)
+    send(st, *first)
+    result2, analysis2 = expect(st, scene, *second)
+    send(st, *second)
+    st.wait_done(timeout_of(analysis1))
+    st.cycles += analysis1.cycles
+    st.write(IRQ, 1)
+    st.begun += 2
+    finish(st, result2, analysis2)
+    return result1, result2
+
+
+def probe_query(rng, scene):
+    """Roots of the probe arm a few steps apart, so that connections are short."""
+    start = tuple(rng.below(65536) for _ in range(model.JOINTS))
+    goal = tuple((v + rng.sign(rng.between(3, 8)) * scene.step_size) & 0xFFFF for v in start)
+    return start, goal
+
+
+def run_hits():
+    """Hits in the first and last slot, short checks, discards and back-to-back queries."""
+    st = begin("hits", 1553, "hits: first and last slot hits, short checks with many hits, discarded work, "
+               "queries back to back")
+    totals = dict.fromkeys(EVENT_NAMES, 0)
+
+    def add(events):
+        for key, value in events.count.items():
+            totals[key] = max(totals[key], value) if key.startswith("largest") else totals[key] + value
+
+    # With the probe arm every sphere moves with joint 0, so one obstacle can
+    # hit the first sphere of one configuration and miss the roots.
+    st.note("probe arm: first check of each kind hit in the first slot of pass 0 or the last slot of pass 7")
+    rng = Random(0x4175)
+    probe = copy_scene(probe_scene(rng), step_size=0x0900, iter_limit=8)
+    previous = copy_scene(probe, obstacles=[FAR[0]])
+    load_scene(st, previous, clear_first=True)
+    placed = 0
+    for kind in ("extend", "connect"):
+        for last in (False, True):
+            for count in (1, 2, 3):
+                for _ in range(40):
+                    start, goal = probe_query(rng, probe)
+                    scene = placed_hit(probe, start, goal, kind, last, count)
+                    if scene is None or not all(model.validate(scene, cfg)[0] for cfg in (start, goal)):
+                        continue
+                    result, analysis, events, _ = events_of(scene, start, goal)
+                    name = "hit_%s_%s" % ("last" if last else "first", kind)
+                    if events.count[name] and analysis.cycles < 12000:
+                        break
+                else:
+                    require(False, "no %s hit placed with %d obstacles" % (kind, count))
+                change_scene(st, previous, scene)
+                query(st, scene, start, goal)
+                add(events)
+                previous = scene
+                placed += 1
+    st.note("%d placed: first slot %d extend, %d connect; last slot %d extend, %d connect"
+            % (placed, totals["hit_first_extend"], totals["hit_first_connect"], totals["hit_last_extend"],
+               totals["hit_last_connect"]))
+
+    # Large obstacles close to the arm: most checks hit after a few slots,
+    # while the next extend's search is still running.
+    st.note("1 to 4 large obstacles, goal bias 0 to 3: short checks that hit, joins and ITER_LIMIT at a hit")
+    for count in (1, 2, 3, 4):
+        for bias in (0, 1, 2, 3):
+            scene = arm_scene()
+            scene.obstacles = scatter(Random(0x5407 + 16 * count + bias), count, inner=0.3, outer=0.7,
+                                      radii=(0.15, 0.3))
+            scene.step_size = (0x0600, 0x0A00)[bias % 2]
+            scene.goal_bias = bias
+            scene.iter_limit = 24
+            scene.seed = 0x5407 * (count + 4 * bias) | 1
+            rng = Random(0x5407 + count * 4 + bias)
+            chosen = first_query(rng, scene, lambda r, a: a.hits >= 4 and a.cycles < 9000)
+            if chosen is None:
+                continue
+            start, goal = chosen
+            change_scene(st, previous, scene)
+            result, analysis = query(st, scene, start, goal)
+            add(events_of(scene, start, goal)[2])
+            previous = scene
+
+    # One far obstacle, so that every check is eight slots long and passes,
+    # and the goal tree fills in one connection while the search of the next
+    # extend may still scan it.
+    st.note("one far obstacle, one long connection: TREE_FULL in the connect, then the next task at once")
+    scene = arm_scene()
+    scene.step_size = 0x0060
+    scene.iter_limit = 0
+    scene.obstacles = [FAR[0]]
+    rng = Random(0x10A7)
+    start = list(free_config(rng, scene))
+    start[0] = (0x8000 + rng.below(0x1000)) & 0xFFFF
+    goal = list(start)
+    goal[0] = (start[0] + 49160) & 0xFFFF
+    start, goal = tuple(start), tuple(goal)
+    near = free_config(rng, scene)
+    follow = (near, tuple((v + 12 * scene.step_size * (j % 3 - 1)) & 0xFFFF for j, v in enumerate(near)))
+    change_scene(st, previous, scene)
+    result, analysis = query(st, scene, start, goal)
+    require(result.outcome == model.OUTCOME_TREE_FULL, "no TREE_FULL in one connection")
+    fast_next(st, scene, (start, goal), follow)
+    add(events_of(scene, start, goal)[2])
+    previous = scene
+
+    st.note("ITER_LIMIT at a hit and a join, each followed at once by the next query")
+    scene = arm_scene()
+    scene.obstacles = scatter(Random(0x1717), 3, inner=0.3, outer=0.7, radii=(0.15, 0.3))
+    scene.step_size = 0x0800
+    scene.goal_bias = 2
+    scene.iter_limit = 7
+    rng = Random(0x1718)
+    limited = None
+    for _ in range(400):
+        roots = (free_config(rng, scene), free_config(rng, scene))
+        result, analysis, events, _ = events_of(scene, *roots)
+        if events.count["limit_after_hit"] and analysis.cycles < 8000:
+            limited = roots
+            break
+    require(limited is not None, "no ITER_LIMIT at a hit")
+    joined = pick(rng, scene, lambda r, a: is_path(r, a) and a.hits >= 2 and a.cycles < 8000)
+    plain = pick(rng, scene, lambda r, a: is_path(r, a) and a.cycles < 8000)
+    change_scene(st, previous, scene)
+    query(st, scene, *limited)
+    fast_next(st, scene, limited, joined)
+    fast_next(st, scene, joined, plain)
+    fast_next(st, scene, plain, limited)
+    for roots in (limited, joined):
+        add(events_of(scene, *roots)[2])
+    previous = scene
+
+    st.note(" ".join("%s %d" % item for item in totals.items()))
+    twist_cases(st, previous)
+    return st
+
+
+def twist_cases(st, previous):
+    """Each joint in turn with a twist sine of -32768, so that its negation saturates, and joint
+    angles in every quadrant, on the collision boundary of the probe arm."""
+    st.note("twist sine -32768 on each joint in turn, angles in every quadrant, on the collision boundary")
+    rng = Random(0x7415)
+    for joint in range(model.JOINTS):
+        arm = probe_scene(rng)
+        arm.joint_sin[joint] = -32768
+        arm.joint_cos[joint] = signed(rng, 2000, 12000)
+        placed = False
+        for _ in range(20):
+            start = tuple(probe_angle(rng, (6, 7, 4, 5)[(j + joint) % 4]) for j in range(model.JOINTS))
+            goal = tuple(probe_angle(rng, (7, 6, 5, 4)[(j + joint) % 4] if j != joint else 3)
+                         for j in range(model.JOINTS))
+            plan = [(root, k, 0) for root in (0, 1) for k in range(model.SPHERES) if model.SPHERE_LINK[k] >= joint]
+            plan = [plan[i] for i in sorted(range(len(plan)), key=lambda i: rng.next())] + [(1, 15, 1)]
+            scene = boundary_query(rng, arm, start, goal, plan)
+            if scene is None:
+                continue
+            if model.validate(scene, start) != (True, 16 * len(scene.obstacles)):
+                continue
+            if model.validate(scene, goal)[0]:
+                continue
+            change_scene(st, previous, scene)
+            query(st, scene, start, goal)
+            previous = scene
+            placed = True
+            break
+        require(placed, "no boundary scene for the twist of joint %d" % joint)
+    return previous
+
+
+def samples_of(scene, start, goal, count):
+    """The targets of the first count iterations, which depend only on the seed and the goal bias."""
+    state = scene.seed & model.MASK64 or model.SEED_ZERO
+    roots = (tuple(start), tuple(goal))
+    bias = scene.goal_bias & 0xFF
+    counts = [0, 0]
+    targets = []
+    for iteration in range(count):
+        active = iteration % 2
+        if bias:
+            counts[active] += 1
+            if counts[active] == bias:
+                counts[active] = 0
+                targets.append(roots[1 - active])
+                continue
+        first = model.xorshift64(state)
+        state = model.xorshift64(first)
+        targets.append((first & 0xFFFF, (first >> 16) & 0xFFFF, (first >> 32) & 0xFFFF, first >> 48,
+                        state & 0xFFFF, (state >> 16) & 0xFFFF, (state >> 32) & 0xFFFF))
+    return targets
+
+
+def chain_blocks(scene, start, goal):
+    """Each connect node c that could be made to hit, with the events that the next extend's search
+    would then see: (check index, c, events)."""
+    trace = []
+    model.run_query(scene, start, goal, trace)
+    trees = [model._Tree(start), model._Tree(goal)]
+    found = []
+    pending = None
+    active = 0
+    chain = []               # (check index, tree before the insert, index) of this connect
+    checks = -1
+    samples = samples_of(scene, start, goal, len([e for e in trace if e[0] == "sample"]) + 1)
+    iteration = 0
+    for event in trace:
+        name = event[0]
+        if name == "iteration":
+            iteration = event[1]
+            chain = []
+        elif name == "sample":
+            active = event[1]
+        elif name == "validate":
+            pending = tuple(event[1])
+            checks += 1
+            if len(chain) >= 1 and iteration < len(samples) and event[2]:
+                tree_id, before, inserted = chain[-1]
+                key = samples[iteration]
+                count = dict.fromkeys(EVENT_NAMES, 0)
+                prepared_change(count, before, inserted, trees[tree_id], key, trees[tree_id].nearest(key))
+                hits = {k for k, v in count.items() if v}
+                if hits:
+                    found.append((checks, pending, hits))
+        elif name == "insert" and event[2] > 0:
+            tree = trees[event[1]]
+            if event[1] != active:
+                chain.append((event[1], copy.deepcopy(tree), event[2]))
+            tree.add(pending, event[3])
+        elif name == "insert":
+            trees[event[1]].hash_insert(0)
+    return found, trace
+
+
+def blocked_case(rng, scene, start, goal, wanted):
+    """A scene in which the connect is hit just after the insert that gives a wanted event, or None."""
+    found, trace = chain_blocks(scene, start, goal)
+    passed = [tuple(e[1]) for e in trace if e[0] == "validate" and e[2]]
+    for checks, target, hits in found:
+        if wanted not in hits:
+            continue
+        clear = passed[:passed.index(target)]
+        for sphere in sorted(range(model.SPHERES), key=lambda k: rng.next()):
+            obstacle = sphere_obstacle(scene, target, sphere, clear)
+            if obstacle is None:
+                continue
+            blocked = copy_scene(scene, obstacles=list(scene.obstacles) + [obstacle])
+            result, analysis, events, _ = events_of(blocked, start, goal)
+            if events.count[wanted] and analysis.cycles < 15000:
+                return blocked
+            break
+    return None
+
+
+def run_nearest():
+    """Inserts during a connect that change the next extend's nearest node, ties, and buckets that
+    fill in one query and are empty in the next."""
+    st = begin("nearest", 2791, "nearest: connect inserts that change the next extend's nearest node, ties, "
+               "buckets filled and emptied")
+    wanted = ("own_bucket", "neighbour_bucket", "empty_key_bucket", "winner_evicted", "eviction_before_hit",
+              "tie_new_node")
+    totals = dict.fromkeys(EVENT_NAMES, 0)
+    stuck_high = [set(), set()]
+    stuck_low = [set(), set()]
+    stale = None
+    rng = Random(0x4EA7)
+    base = copy_scene(probe_scene(rng), obstacles=[FAR[0]], iter_limit=12)
+    previous = base
+    load_scene(st, base, clear_first=True)
+
+    def add(scene, start, goal):
+        nonlocal stale
+        result, analysis, events, _ = events_of(scene, start, goal, stale)
+        stale = events.stale()
+        for key, value in events.count.items():
+            totals[key] = max(totals[key], value) if key.startswith("largest") else totals[key] + value
+        for tree in (0, 1):
+            stuck_high[tree] |= events.stuck_high[tree]
+            stuck_low[tree] |= events.stuck_low[tree]
+
+    # The next sample of the tree that was connecting is known from the
+    # sampler, so a hit on the connect node after the insert under test makes
+    # that insert the last one the prepared search has to take in.
+    st.note("probe arm, connect hit right after an insert into the key's bucket, a neighbour, an empty key "
+            "bucket, a full bucket, or at an equal distance")
+    cases = dict.fromkeys(wanted, 0)
+    for name in wanted:
+        for attempt in range(300):
+            bias = (1, 2, 3, 0)[attempt % 4]
+            step = (0x0900, 0x0500, 0x0300, 0x0180)[attempt // 4 % 4]
+            scene = copy_scene(base, goal_bias=bias, step_size=step, seed=rng.next() | 1)
+            start, goal = probe_query(rng, scene)
+            blocked = blocked_case(rng, scene, start, goal, name)
+            if blocked is None:
+                continue
+            change_scene(st, previous, blocked)
+            query(st, blocked, start, goal)
+            add(blocked, start, goal)
+            previous = blocked
+            cases[name] += 1
+            if cases[name] == 2:
+                break
+    st.note("cases " + " ".join("%s %d" % item for item in cases.items()))
+
+    # Buckets: a long query fills many buckets of each tree, and the short
+    # queries after it search buckets that are empty again.
+    st.note("buckets filled by one query and empty in the next ones")
+    scene = arm_scene()
+    scene.obstacles = scatter(Random(0xB0C7), 4, inner=0.3, outer=0.7, radii=(0.15, 0.3))
+    scene.step_size = 0x0C00
+    scene.iter_limit = 40
+    change_scene(st, previous, scene)
+    previous = scene
+    rng = Random(0xB0C8)
+    for n in range(12):
+        roots = (free_config(rng, scene), free_config(rng, scene))
+        query(st, scene, *roots)
+        add(scene, *roots)
+    st.note(" ".join("%s %d" % item for item in totals.items()))
+    st.note("buckets whose occupied bit held at 1 changes a search: start tree %d, goal tree %d; held at 0: %d, %d"
+            % (len(stuck_high[0]), len(stuck_high[1]), len(stuck_low[0]), len(stuck_low[1])))
+    return st
+
+
+def run_restarts():
+    """A core reset at many cycle offsets into a query, each followed by a new query."""
+    st = begin("restarts", 3331, "restarts: core reset at many cycle offsets into a query, then a new query")
+    scene = arm_scene()
+    scene.obstacles = scatter(Random(0x2E57), 3, inner=0.3, outer=0.7, radii=(0.15, 0.3))
+    scene.step_size = 0x0800
+    scene.goal_bias = 2
+    scene.iter_limit = 30
+    load_scene(st, scene)
+    rng = Random(0x2E58)
+    long_query = first_query(rng, scene, lambda r, a: a.hits >= 6 and 5000 < a.cycles < 12000, tries=400)
+    require(long_query is not None, "no query with hits for the restarts")
+    after = pick(rng, scene, lambda r, a: a.hits >= 2 and a.cycles < 6000)
+    offsets = (1, 2, 3, 4, 6, 9, 14, 22, 35, 53, 81, 124, 190, 291, 446, 683, 1046, 1602)
+    for offset in offsets:
+        st.note("core reset %d cycles after the goal beat" % offset)
+        expect(st, scene, *long_query)
+        send(st, *long_query)
+        st.begun += 1
+        st.wait_begin(st.begun)
+        st.wait(offset)
+        st.reset(RESET_CORE)
+        st.quiet(1 | 4 | 8, 40)
+        reload(st, scene)
+        query(st, scene, *after)
+    query(st, scene, *long_query)
+    return st
+
+
 RUNS = (run_workload, run_backpressure, run_reset_task, run_limits, run_search, run_bias, run_resets, run_capacity,
-        run_protect)
+        run_protect, run_hits, run_nearest, run_restarts)
 
 
 def main():

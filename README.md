@@ -112,10 +112,16 @@ two of them in detailed routing (34.7 GB at its peak). Flow results are in
 
 The testbench (`tb/cardinal_rrt_tb.sv`) was written from the specification and
 interprets command streams that `tests/gen_cases.py` generates from the
-reference model. Its nine runs cover the sustained workload, back-pressure on
+reference model. Its twelve runs cover the sustained workload, back-pressure on
 every port, each reset alone and together at minimum length, the joint-limit
 edges, the whole-tree scan and full buckets, goal bias, capacity limits, the
-protection rules, and obstacles placed exactly on sphere boundaries. The
+protection rules, and obstacles placed exactly on sphere boundaries. Three of
+them reach what the workload does not: hits in the first and last obstacle
+slot, short checks with many hits, work cut off by a join, a full tree or the
+iteration limit, and queries back to back (`hits`); connect inserts that
+change the next extend's nearest node, ties and evictions (`nearest`); and a
+core reset at 18 offsets into a query (`restarts`). Each prints the events it
+reached, counted on the model's trace. The
 design review table (doc/design_review.rst) names the run that covers each
 finding. The bench also passes on the synthesised and the routed netlist from
 random and all-ones starts (sign-off's gatesim, runs/005).
