@@ -76,29 +76,76 @@ orfs-%:
 
 # VIEWS
 # The hand-off views for chip integration, from the signed-off variant's final
-# database and its SPEF, in build/views.
+# database and its SPEF, in build/views. Each mode and corner is a session of
+# its own, two at a time. The kit has one extraction rule set, so the SPEF of
+# each corner is the same extraction.
 VIEWS = $(CURDIR)/build/views
 VIEWS_RESULTS = $(WORK_HOME)/results/asap7/cardinal_rrt/$(SIGNOFF_VARIANT)
 VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
-VIEW_FILES = cardinal_rrt.gds cardinal_rrt.lef cardinal_rrt_ss.lib cardinal_rrt_ff.lib cardinal_rrt.v \
-	cardinal_rrt.spef cardinal_rrt_func.sdc cardinal_rrt_shift.sdc
+VIEW_SESSIONS = func_ss func_ff shift_ss shift_ff
+VIEW_FILES = cardinal_rrt.gds cardinal_rrt.lef cardinal_rrt.v cardinal_rrt_ss.spef cardinal_rrt_ff.spef \
+	cardinal_rrt_func.sdc cardinal_rrt_shift.sdc $(foreach session,$(VIEW_SESSIONS),cardinal_rrt_$(session).lib)
+PYTHON_EXE ?= python3
 
-.PHONY: views
+.PHONY: views views-check views-check-spoiled
 views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_GDS) $(VIEWS)/cardinal_rrt.gds
-	cp $(VIEWS_SPEF) $(VIEWS)/cardinal_rrt.spef
-	cp flow/cardinal_rrt_func.sdc flow/cardinal_rrt_shift.sdc $(VIEWS)
-	for corner in ss ff; do \
-		$(ORFS) DATABASE=$(abspath $(VIEWS_DB)) SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) run \
-			RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_$$corner || exit 1; \
-	done
+	cp $(VIEWS_SPEF) $(VIEWS)/cardinal_rrt_ss.spef
+	cp $(VIEWS_SPEF) $(VIEWS)/cardinal_rrt_ff.spef
+	$(MAKE) --no-print-directory -j2 -O views-write-func_ss views-write-func_ff
+	$(MAKE) --no-print-directory -j2 -O views-write-shift_ss views-write-shift_ff
 	for file in $(VIEW_FILES); do \
 		test -s $(VIEWS)/$$file || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
+
+views-write-%:
+	$(ORFS) DATABASE=$(abspath $(VIEWS_DB)) SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_DIR=$(VIEWS) \
+		VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_$*
+
+# VIEW CHECKS
+# The abstract against the GDS, and each timing model against OpenSTA's timing
+# of the hand-off netlist, SPEF and SDC at the model's corner and mode.
+VIEWS_CHECKED = $(CURDIR)/build/views-check
+# The platform's libraries of each corner, as the flow names them
+libraries = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+LIBERTY_ss = $(call libraries,WC_NLDM_LIB_FILES) $(call libraries,ADDITIONAL_LIBS)
+LIBERTY_ff = $(call libraries,BC_NLDM_LIB_FILES) $(call libraries,ADDITIONAL_LIBS)
+# Setup and hold come out of the same timer on the same paths on both sides,
+# so they may differ by rounding only. A clock-to-output delay of the model is
+# its driver's table at the lumped load, where the block's port wire shields
+# part of the load: the model is 6.9 ps early at SS and 8.8 ps at FF on
+# done_irq, the longest port wire, in the 225.720 um layout. 10 ps covers that
+# and is a fifth of the 50 ps error that the spoiled model must show.
+LIBERTY_TOLERANCE_PS = 1
+OUTPUT_TOLERANCE_PS = 10
+CHECK_LIBERTY = $(PYTHON_EXE) scripts/check_liberty.py $(VIEWS)/cardinal_rrt_$(1)_$(2).lib --tolerance $(LIBERTY_TOLERANCE_PS) \
+	--output-tolerance $(OUTPUT_TOLERANCE_PS) --threads $(NUM_CORES) --work $(VIEWS_CHECKED) \
+	--netlist $(VIEWS)/cardinal_rrt.v --spef $(VIEWS)/cardinal_rrt_$(2).spef --sdc $(VIEWS)/cardinal_rrt_$(1).sdc \
+	--liberty $(LIBERTY_$(2))
+
+views-check:
+	mkdir -p $(VIEWS_CHECKED)
+	$(MAKE) --no-print-directory -k -j2 -O views-check-lef $(foreach session,$(VIEW_SESSIONS),views-check-$(session))
+
+views-check-lef:
+	$(PYTHON_EXE) scripts/check_lef.py $(VIEWS)/cardinal_rrt.lef $(VIEWS)/cardinal_rrt.gds
+
+views-check-%:
+	$(call CHECK_LIBERTY,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+# Each check must fail on a spoiled copy of its view: the abstract with an
+# obstruction over the keep-out or a pin moved, the slow functional model with
+# a setup constraint 50 ps off.
+views-check-spoiled:
+	mkdir -p $(VIEWS_CHECKED)
+	! $(PYTHON_EXE) scripts/check_lef.py --spoil keepout $(VIEWS)/cardinal_rrt.lef $(VIEWS)/cardinal_rrt.gds
+	! $(PYTHON_EXE) scripts/check_lef.py --spoil pin $(VIEWS)/cardinal_rrt.lef $(VIEWS)/cardinal_rrt.gds
+	! $(call CHECK_LIBERTY,func,ss) --spoil
 
 # FLOW CHECKS
 # Each runs in the flow's own environment on the database that PLACED names.
@@ -158,6 +205,10 @@ OWN_CHECKS ?= check-scan own-checks
 # the repair on the routed database.
 SIGNOFF_VARIANT ?= base
 
+# The full run writes its figures to runs/signoff.csv, which is committed with
+# the run's record.
+SIGNOFF_ARGS ?= --record
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory place
@@ -166,7 +217,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),$(MAKE) --no-print-directory eco)
 	status=0; \
-	signoff run signoff/cardinal_rrt.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
+	signoff run signoff/cardinal_rrt.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check FLOW_VARIANT=$(SIGNOFF_VARIANT) \
 			PLACED=$(WORK_HOME)/results/asap7/cardinal_rrt/$(SIGNOFF_VARIANT)/6_final.odb || status=1; \

@@ -22,22 +22,53 @@ Views
      - ``cardinal_rrt.gds``
    * - abstract
      - ``cardinal_rrt.lef``
-   * - timing models, slow and fast
-     - ``cardinal_rrt_ss.lib``, ``cardinal_rrt_ff.lib``
+   * - timing models, functional and scan shift, slow and fast
+     - ``cardinal_rrt_func_ss.lib``, ``cardinal_rrt_func_ff.lib``,
+       ``cardinal_rrt_shift_ss.lib``, ``cardinal_rrt_shift_ff.lib``
    * - sign-off netlist
      - ``cardinal_rrt.v``
-   * - parasitics
-     - ``cardinal_rrt.spef``
+   * - parasitics, slow and fast
+     - ``cardinal_rrt_ss.spef``, ``cardinal_rrt_ff.spef``
    * - constraints, by mode
      - ``cardinal_rrt_func.sdc``, ``cardinal_rrt_shift.sdc``
 
-Each timing model is written in a session that loads only its own corner,
-from the functional constraints with the clock tree built and without a
-driving cell on the ports, so that the top's own drivers are not counted
-twice. The models hold no shift-mode timing, since the functional mode ties
-``scan_enable`` and ``scan_mode`` to 0. The SRAM macros have typical views
-only, so every timing figure that passes through them is an estimate, derated
-by 10% in our constraints.
+The abstract shows the supply pins as the M7 straps and every signal pin with
+its layer and shape. M7 keeps the block's shapes one by one, so the top can
+land on the straps and route between them. Each of M1 to M6 is one
+obstruction over the block, except over the keep-out and along the pin edges,
+where it shows only what the block draws: nothing on M1 to M5 in the keep-out,
+the M6 and M7 straps over it, and the pins' own wires in a strip 1 um deeper
+than the pins.
+
+Each timing model is written in a session that loads only its own corner and
+mode, with the clock tree built, from our constraints without a driving cell
+or a load on the ports, so that the top's own drivers and loads are not
+counted twice. ``write_timing_model`` leaves out the derates of our
+constraints (5% early and late, 10% on the SRAM macros): the top applies its
+own, and the models' setup, hold and clock-to-output figures are the block's
+at the corner without them. The SRAM macros have typical views only, so every
+timing figure that passes through them is an estimate.
+
+The constraints are those of the timing models as read in the slow session of
+each mode, written out with every value resolved: each port delay names the
+register that sign-off takes as the mean clock arrival at SS. They keep the
+5 fF port loads and set no driving cell. The kit has one extraction rule set,
+so the slow and fast parasitics are the same extraction under the two corner
+names.
+
+``make views-check`` checks the views. The abstract is compared with the GDS:
+outline, every pin's layer and shape against the GDS pin shapes and labels
+(supply straps by their connection to the labelled one), no obstruction over
+the keep-out on M1 to M5 and none over a pin, and every drawn shape under the
+abstract. Each model is compared with OpenSTA's timing of the netlist, SPEF
+and constraints at its corner and mode, the model itself timed as an instance
+with the same clocks and loads. Setup and hold must agree within 1 ps, and do
+to 0.001 ps. Clock-to-output delays must agree within 10 ps: a model's output
+table is its driver's at the lumped load, and the resistance of a long port
+wire shields part of the top's load from the driver, which puts the model
+early, by 8.8 ps at FF on ``done_irq`` in the layout checked so far.
+Against the block timed with our derates, the models are up to 48 ps
+optimistic; the top's derates must cover the block's paths as well as its own.
 
 Outline
 -------

@@ -101,7 +101,9 @@ they are present and installs the plain Debian packages it calls.
 | `make place`, `cts`, `route`, `final` | the flow stages, each from the last one that is up to date |
 | `make eco` | the repair on the routed database, streamed as the variant `eco` |
 | `make signoff SIGNOFF_VARIANT=eco NUM_CORES=8` | every missing stage, the ECO, the whole sign-off and the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views/` |
+| `make views` | the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF, SDC) in `build/views/`, from `VIEWS_DB`, `VIEWS_SPEF` and `VIEWS_GDS` if given |
+| `make views-check` | the abstract against the GDS and each timing model against the block's own port timing |
+| `make views-check-spoiled` | both checks on spoiled copies of the views, each of which must fail |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 A clean build to GDS takes about three and a half hours on eight threads,
