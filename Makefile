@@ -168,9 +168,11 @@ place-report:
 
 # Insertion delay and skew of each clock, one corner a session.
 CLOCK_DB ?= $(RESULTS)/4_1_cts.odb
+# A routed database is read with its SPEF (CLOCK_SPEF=.../6_final.spef).
+CLOCK_SPEF ?=
 clock-report:
 	for corner in SS TT FF; do \
-		$(ORFS) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_CORNER=$$corner run \
+		$(ORFS) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner run \
 			RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
 	done
 

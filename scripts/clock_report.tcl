@@ -16,8 +16,13 @@ source $::env(LAYER_PARASITICS_FILE)
 
 unset -nocomplain ::env(CARDINAL_SCAN_FREE)
 set ::clock_tree_built 1
+# Extracted wires where the layout is routed, placement estimates before
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 read_sdc $::env(PROJECT_DIR)/flow/cardinal_rrt_func.sdc
-estimate_parasitics -placement
 
 # TREE PRESENT
 # A built tree leaves only buffers on each clock port's net. A flop or a clock
