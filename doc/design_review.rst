@@ -175,6 +175,147 @@ Second review
        kept in the bucket word.
      - ``search``: a bucket that fills; model self-test
 
+Prepared extend
+---------------
+
+After the RTL freeze, the throughput goal was still missed (563 against 544).
+The plan to prepare the next extend during the current check and to stop the
+kinematics on a hit without draining it was reviewed from the specification
+alone before any RTL was written. Every case was worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - fault
+     - An extend check hits in pass 6 or 7 while the connect's step writes Q,
+       or a connect check hits in slot 0 while the next step writes Q. The
+       prepared Q write and the kinematics start meet a running step, so port
+       2 has two writers or the kinematics reads a mixed Q.
+     - The prepared start waits until no step runs. An assertion forbids two
+       writers on port 2.
+     - ``hits``: hits in the first and last slot of extend and connect
+       checks, 63 hits in pass 6 or 7
+   * - T2
+     - fault
+     - An extend check hits while the connect's search of tree B runs. The
+       next preparation starts on the other tree and takes the stale search's
+       done as its own.
+     - A search starts only while the search unit is idle, and its done
+       belongs to the unit that started it.
+     - ``hits``: 292 hits in short checks; ``nearest``
+   * - T3
+     - fault
+     - After a hit the next iteration starts from the prepared extend and
+       requests a draw. The preparation for the iteration after it reads the
+       sampler before that draw is complete.
+     - The key is loaded only once the requested draw is complete.
+     - ``workload`` and ``hits``: every path and counter equal to the model
+   * - T4
+     - fault
+     - GOAL_BIAS 2 makes every second sample of a tree biased. A prepared
+       iteration that always requests a draw shifts every later random
+       sample.
+     - The prepared start makes exactly the sampler request that the serial
+       path makes, and the sampler decides the bias at the request.
+     - ``hits``: goal bias 0 to 3, 114 biased samples after a hit
+   * - T5
+     - fault
+     - The connect's next kinematics starts in the cycle that shows the hit,
+       the check's stop misses it, and the prepared start is taken while the
+       unit is busy.
+     - The fast start requires that no start went out in the hit cycle and
+       that the prepared step is nonzero and in limits, or the abort path
+       runs first. An assertion forbids a start while the unit runs.
+     - ``hits``; the assertion, run in a Verilator build with assertions on
+       all nine earlier runs
+   * - T6
+     - fault
+     - A check starts one cycle after a hit while the old check's slots are
+       still in the lanes, and they add pairs or a stale hit to the new
+       check.
+     - The check drops the slots in flight at a hit and the pass handshake
+       restarts on stop and start. An assertion forbids a check start while
+       slots are in flight.
+     - ``hits``: PAIRS equal to the model on every query
+   * - T7
+     - fault
+     - Tree A fills, or the iteration limit is reached at a hit, while a
+       prepared search or step runs. The query ends and the next query's
+       first search takes the stale result.
+     - The query's end waits until the search and step units are idle, and
+       inserts wait for the preparation's search and node load.
+     - ``hits``: TREE_FULL in a long connection, 11 queries ending on the
+       iteration limit after a hit, back-to-back queries
+   * - T8
+     - risk
+     - The node taken for the next extend after an insert comes from a
+       register that the next iteration may already have reloaded.
+     - Every insert into tree B makes the preparation search again and read
+       its node from the macro, so no held copy is used.
+     - ``nearest``: inserts into the key's bucket, a neighbour, an empty key
+       bucket, a full bucket with and without eviction, equal distances
+   * - T9
+     - risk
+     - With few obstacles or long scans the shared units meet, and at one or
+       four lanes pass 0 takes 35 or 52 cycles.
+     - Arbitration as in T2 and T7.
+     - ``hits``: 1 to 4 obstacles at two lanes. One and four lanes are not
+       run, since the bench runs at the synthesized lane count
+   * - T10
+     - risk
+     - The prepared start writes joint 0 in the start cycle and the others
+       after it, and a joint read before it is written gives a stale Q.
+     - Q is written one joint a cycle from the start, ahead of the
+       kinematics' reads. An assertion compares each write with the cycles
+       since the start.
+     - The assertion, in the Verilator build with assertions; it checks the
+       cycle, not the address read
+   * - T11
+     - risk
+     - A stop without drain leaves angles in the CORDIC, and a 16-cycle reset
+       is shorter than its 20 stages.
+     - The flush clears every stage's valid, the valids keep their reset, and
+       the unit stays busy five cycles after a stop to cover the last MAC
+       writes.
+     - ``restarts``: core resets at 18 offsets; fk unit bench
+   * - T12
+     - question
+     - The extend-hit path could keep the four abort cycles (553 instead of
+       552).
+     - The measured figure is 552.
+     - ``workload``
+   * - T13
+     - question
+     - The arithmetic of the plan.
+     - Measured busy cycles 408,310 for 756,516 pairs.
+     - ``workload``
+   * - T14
+     - fault
+     - Starting the next check's stream before a passing check's result
+       counts slots of a second check when the insert fills the tree.
+     - The early stream is not built. ``validate_cycles`` stays open at 552.
+     - Not applicable
+   * - T15
+     - risk
+     - Very short checks need more than one bit to tell checks in flight
+       apart.
+     - As T14.
+     - Not applicable
+   * - T16
+     - risk
+     - The specification and the timing of the new key multiplexer must
+       follow the change.
+     - The specification's microarchitecture section describes the prepared
+       extend and the stop. Timing is judged at placement.
+     - The placement of this RTL
+
 Not changed
 -----------
 

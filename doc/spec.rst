@@ -245,9 +245,9 @@ The engine is one clock domain (``clk_core``) but for the register-port side
      - query, iteration and connect control, node and bucket writes,
        occupied vectors, root validation, path walk and stack, counters
    * - sampler, step
-     - ``rrt_sampler``, ``rrt_step``
+     - ``rrt_sampler``, ``rrt_step`` x2
      - xorshift draws and goal bias; per-joint step, limit check, zero and
-       reach flags
+       reach flags; the second step unit serves the prepared extend
    * - search
      - ``rrt_nn``, ``rrt_distance``
      - bucket, neighbour and scan candidates; two squared distances a cycle;
@@ -323,7 +323,10 @@ are a sequencer fault, caught by an assertion in ``rrt_regfile`` that is active 
      - sequencer: samples, node loads, step results
 
 The sequencer runs one unit at a time on the shared ports, so no two users
-drive a port in one cycle.
+drive a port in one cycle. The prepared extend (see Throughput) uses none of
+them: its search takes the key from a sequencer register and its step has a
+unit of its own. An assertion in ``cardinal_rrt`` forbids a step and the
+sequencer writing port 2 in one cycle.
 
 Kinematics unit
 ~~~~~~~~~~~~~~~
@@ -360,8 +363,10 @@ when only its neighbours are, and 8 for a scan, against a budget of 11. A
 33-bit carry-propagate add does not fit one stage, so the distance stays in
 two carry-save rows, exact, and every compare takes the sign of their
 difference. The search presents the key's addresses in the cycle of its start
-pulse, and uses port 3 for three cycles and ports 4 and 5 for two. An
-assertion in ``rrt_nn`` checks the cycle of the first compare.
+pulse, and uses port 3 for three cycles and ports 4 and 5 for two. A search
+with the direct key loads the whole key from its input in the start cycle
+instead and reads no port, with the same timing. An assertion in ``rrt_nn``
+checks the cycle of the first compare.
 
 .. list-table::
    :header-rows: 1
@@ -434,16 +439,28 @@ pass, and overlaps the following across validations:
   step's reads of ports 4 and 5 hold the check's sphere loading off for ten
   cycles.
 * A check ends in the cycle that its first hit is seen, and the slots still
-  in flight are dropped. Kinematics stopped by a hit drains while the
-  sequencer goes on, and no new kinematics starts until it is idle.
+  in flight are dropped. The hit stops the kinematics and clears the CORDIC
+  pipeline at once. The stopped run's last MAC writes land within five
+  cycles, during which ``busy`` stays high, but a new run may start in the
+  next cycle, because its first write comes 20 cycles after its start.
+* From the first check of each iteration on, the next iteration's extend is
+  prepared on tree B: the drawn-ahead sample (or the root of tree A for a
+  biased draw) is taken once its draw is complete, then come the search, the
+  node load and a step on the second step unit. Each insert into tree B
+  during the connect makes the preparation search again. When a check hits
+  with the preparation ready, the next iteration begins in that cycle: its
+  kinematics and check start in the next cycle while the prepared Q is
+  written, one joint a cycle, ahead of the kinematics' reads. Otherwise the
+  next iteration waits for the preparation, or, without one, draws, searches
+  and steps in turn. Draws, node order and results are those of the serial
+  order.
 * The sample of the next iteration is drawn while the current one is in use,
   still one draw for each iteration, in order.
 
-A hit ends the iteration, and the next extend's search, node load, step and
-first kinematics pass then still run one after another, since the kinematics
-unit was working on the next connect step. With about 41 cycles from the
-start of the kinematics to the first obstacle slot, and 8 cycles from the
-last slot of a clean check to its result, these alone exceed the 32-cycle
+After a hit, about 42 cycles still pass from the result to the next check's
+first obstacle slot, since the kinematics needs about 41 cycles from its start
+to pass 0 and the sphere load. With that and the 8 cycles from the last slot
+of a clean check to its result, the overhead still exceeds the 32-cycle
 margin, so the measured figure is above the target. The measured figure is
 given in the README with the run that produced it.
 

@@ -289,8 +289,51 @@ module cardinal_rrt #(
         .q_config    (q_config)
     );
 
+    // STEP OF THE PREPARED EXTEND
+    // A second step unit takes its target and node from the sequencer's
+    // registers instead of the register file, so it shares no port.
+    wire         ahead_step_start;
+    wire [111:0] ahead_key;
+    wire [111:0] ahead_node;
+    wire [11:0]  ahead_raddr;
+    wire         ahead_step_done;
+    wire         ahead_zero;
+    wire         ahead_in_limits;
+    wire [111:0] ahead_q;
+    reg  [2:0]   ahead_joint;
+
+    always @(posedge clk_core) begin
+        ahead_joint <= ahead_raddr[2:0];
+    end
+
+    wire [127:0] ahead_key_row  = {16'd0, ahead_key};
+    wire [127:0] ahead_node_row = {16'd0, ahead_node};
+    wire [31:0]  ahead_rdata    = {ahead_node_row[16*ahead_joint +: 16], ahead_key_row[16*ahead_joint +: 16]};
+
+    rrt_step u_step_ahead (
+        .clk         (clk_core),
+        .rst         (rst_core),
+        .start       (ahead_step_start),
+        .copy        (1'b0),
+        .node_base   (6'd7),
+        .step_size   (step_size),
+        .limit_lower (limit_lower),
+        .limit_upper (limit_upper),
+        .rf_raddr    (ahead_raddr),
+        .rf_rdata    (ahead_rdata),
+        .rf_we       (),
+        .rf_waddr    (),
+        .rf_wdata    (),
+        .done        (ahead_step_done),
+        .zero        (ahead_zero),
+        .reaches     (),
+        .in_limits   (ahead_in_limits),
+        .q_config    (ahead_q)
+    );
+
     // SEARCH
     wire         nn_start;
+    wire         nn_key_direct;
     wire         nn_tree;
     wire [9:0]   nn_node_count;
     wire [255:0] nn_occupied;
@@ -308,6 +351,8 @@ module cardinal_rrt #(
         .clk        (clk_core),
         .rst        (rst_core),
         .start      (nn_start),
+        .key_direct (nn_key_direct),
+        .key_value  (ahead_key),
         .key_base   (6'd0),
         .node_count (nn_node_count),
         .occupied   (nn_occupied),
@@ -436,6 +481,7 @@ module cardinal_rrt #(
         .sampler_biased  (sampler_biased),
         .sample          (sample),
         .nn_start        (nn_start),
+        .nn_key_direct   (nn_key_direct),
         .nn_tree         (nn_tree),
         .nn_node_count   (nn_node_count),
         .nn_occupied     (nn_occupied),
@@ -453,6 +499,13 @@ module cardinal_rrt #(
         .step_reaches    (step_reaches),
         .step_in_limits  (step_in_limits),
         .q_config        (q_config),
+        .ahead_step_start (ahead_step_start),
+        .ahead_key       (ahead_key),
+        .ahead_node      (ahead_node),
+        .ahead_step_done (ahead_step_done),
+        .ahead_zero      (ahead_zero),
+        .ahead_in_limits (ahead_in_limits),
+        .ahead_q         (ahead_q),
         .fk_start        (fk_start),
         .fk_abort        (seq_fk_abort),
         .fk_busy         (fk_busy),
@@ -495,8 +548,9 @@ module cardinal_rrt #(
     );
 
     // REGISTER-FILE PORT SHARING
-    // The sequencer runs search, step and check one at a time, so each shared
-    // port has exactly one user in any cycle.
+    // The sequencer runs search, step and check one at a time on the shared
+    // ports, so each has exactly one user in any cycle. The prepared extend's
+    // search and step use none of them.
     assign rf_raddr[17:0]  = fk_raddr[17:0];
     assign rf_raddr[23:18] = searching ? nn_raddr[5:0]   : fk_raddr[23:18];
     assign rf_raddr[29:24] = searching ? nn_raddr[11:6]  : stepping ? step_raddr[5:0]  : check_raddr[5:0];
@@ -508,6 +562,12 @@ module cardinal_rrt #(
     assign rf_we[2]        = step_we | seq_we;
     assign rf_waddr[17:12] = step_we ? step_waddr : seq_waddr;
     assign rf_wdata[47:32] = step_we ? step_wdata : seq_wdata;
+
+    // A step and the sequencer never write port 2 in one cycle.
+    always @(posedge clk_core) begin
+        if (!rst_core)
+            assert (!(step_we && seq_we));
+    end
 
     // TREE MACROS
     rrt_sram_256x128 u_tree_start_node0 (

@@ -263,4 +263,12 @@ module rrt_check #(
         end
     end
 
+    // START CHECK
+    // A check starts only when no check runs and no slot is in flight, so no
+    // slot of the last one can count toward the new one.
+    always @(posedge clk) begin
+        if (!rst && start)
+            assert (!running && tag_valid == {DEPTH{1'b0}});
+    end
+
 endmodule

@@ -2,6 +2,7 @@
 module rrt_cordic (
     input  wire        clk,
     input  wire        rst,
+    input  wire        flush,         // clears every stage's valid
     input  wire        in_valid,
     input  wire [15:0] angle,
     output wire        out_valid,
@@ -51,7 +52,7 @@ reg        input_valid;
 reg [15:0] input_angle;
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst | flush)
         input_valid <= 1'b0;
     else
         input_valid <= in_valid;
@@ -123,7 +124,7 @@ generate
         reg signed [17:0] z_q;
 
         always @(posedge clk) begin
-            if (rst)
+            if (rst | flush)
                 valid_q <= 1'b0;
             else
                 valid_q <= valid_in;

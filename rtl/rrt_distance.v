@@ -5,6 +5,8 @@ module rrt_distance (
     input  wire         clear,          // start of a search
     input  wire [2:0]   key_load,       // joints 0-2, 3-5 and 6 on the read ports
     input  wire [47:0]  rf_rdata,
+    input  wire         key_direct,     // whole key from key_value
+    input  wire [111:0] key_value,
     output wire [7:0]   key_bucket,
     input  wire [1:0]   cand_valid,     // node words on node_rdata this cycle
     input  wire [7:0]   cand_addr,      // their macro address, index = {addr, lane}
@@ -20,6 +22,8 @@ module rrt_distance (
     reg [111:0] key;
 
     always @(posedge clk) begin
+        if (key_direct)
+            key <= key_value;
         if (key_load[0])
             key[47:0] <= rf_rdata;
         if (key_load[1])

@@ -30,14 +30,12 @@ localparam [5:0] Q_BASE = 6'd14;
 // and this count must change with the Q reads or the CORDIC depth.
 localparam [3:0] FETCH_WAIT = 4'd14;
 
-// Longest time from abort until nothing is in flight: the last angle through
-// the CORDIC.
-localparam [4:0] DRAIN_CYCLES = 5'd20;
+// Cycles from a stop until the stopped run's last MAC write has landed.
+localparam [2:0] SETTLE_CYCLES = 3'd5;
 
 // CONTROL
 reg        running;
-reg        draining;
-reg [4:0]  drain_count;
+reg [2:0]  settle_count;
 reg        reading;               // Q reads on port 0
 reg [2:0]  read_count;
 reg        angle_valid;
@@ -64,31 +62,32 @@ rrt_fk_schedule #(.LANES(LANES)) u_schedule (
     .last_step (schedule_last)
 );
 
+// A stop flushes the CORDIC, so no angle of the stopped run can advance
+// joint_count or overwrite the coefficients of a run started the next cycle.
+// Its MAC operations still land within five cycles, which busy covers, and a
+// new run may start during them because its first write comes 20 cycles
+// after its start. The pass handshake restarts with the run.
 wire stop = running & abort;
-wire launch = start & ~running & ~draining;
+wire launch = start & ~running;
 wire advance = running & fetching & ~(schedule_barrier & pending);
 wire final_take = pass_taken & (taken_count == LAST_PASS[3:0]);
 
 always @(posedge clk) begin
-    if (rst) begin
+    if (rst | stop)
         running <= 1'b0;
-        draining <= 1'b0;
-        drain_count <= 5'd0;
-    end else if (stop) begin
-        running <= 1'b0;
-        draining <= 1'b1;
-        drain_count <= DRAIN_CYCLES;
-    end else if (launch) begin
+    else if (launch)
         running <= 1'b1;
-    end else begin
-        if (running & final_take)
-            running <= 1'b0;
-        if (draining) begin
-            drain_count <= drain_count - 5'd1;
-            if (drain_count == 5'd1)
-                draining <= 1'b0;
-        end
-    end
+    else if (final_take)
+        running <= 1'b0;
+end
+
+always @(posedge clk) begin
+    if (rst)
+        settle_count <= 3'd0;
+    else if (stop)
+        settle_count <= SETTLE_CYCLES;
+    else if (settle_count != 3'd0)
+        settle_count <= settle_count - 3'd1;
 end
 
 // Q reads, one joint a cycle into the CORDIC
@@ -162,7 +161,7 @@ always @(posedge clk) begin
     end
 end
 
-assign busy = running | draining;
+assign busy = running | (settle_count != 3'd0);
 assign pass_ready = ready;
 assign pass_index = taken_count;
 
@@ -175,6 +174,7 @@ wire [15:0] cordic_neg_sin;
 rrt_cordic u_cordic (
     .clk       (clk),
     .rst       (rst),
+    .flush     (stop),
     .in_valid  (angle_valid),
     .angle     (rf_rdata[15:0]),
     .out_valid (cordic_valid),
@@ -373,5 +373,12 @@ endgenerate
 assign rf_we = port_we;
 assign rf_waddr = port_waddr;
 assign rf_wdata = port_wdata;
+
+// START CHECK
+// A start during a run would be dropped and leave its check waiting.
+always @(posedge clk) begin
+    if (!rst)
+        assert (!(start && running));
+end
 
 endmodule

@@ -3,6 +3,8 @@ module rrt_nn (
     input  wire         clk,
     input  wire         rst,
     input  wire         start,
+    input  wire         key_direct,     // key from key_value, no register-file read
+    input  wire [111:0] key_value,
     input  wire [5:0]   key_base,
     input  wire [9:0]   node_count,
     input  wire [255:0] occupied,
@@ -24,15 +26,20 @@ module rrt_nn (
     reg step2;                      // joints 3-5, bucket lookup
     reg step3;                      // joint 6
 
+    reg direct;
+
     always @(posedge clk) begin
         if (rst) begin
             step1 <= 1'b0;
             step2 <= 1'b0;
             step3 <= 1'b0;
+            direct <= 1'b0;
         end else begin
             step1 <= start;
             step2 <= step1;
             step3 <= step2;
+            if (start)
+                direct <= key_direct;
         end
     end
 
@@ -213,8 +220,10 @@ module rrt_nn (
         .clk          (clk),
         .rst          (rst),
         .clear        (start),
-        .key_load     ({step3, step2, step1}),
+        .key_load     ({step3, step2, step1} & {3{!direct}}),
         .rf_rdata     (rf_rdata),
+        .key_direct   (start && key_direct),
+        .key_value    (key_value),
         .key_bucket   (key_bucket),
         .cand_valid   (issue_valid),
         .cand_addr    (issue_addr),

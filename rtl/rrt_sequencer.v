@@ -20,6 +20,7 @@ module rrt_sequencer (
 
     // search
     output reg           nn_start,
+    output wire          nn_key_direct,
     output reg           nn_tree,
     output wire [9:0]    nn_node_count,
     output wire [255:0]  nn_occupied,
@@ -39,6 +40,15 @@ module rrt_sequencer (
     input  wire          step_reaches,
     input  wire          step_in_limits,
     input  wire [111:0]  q_config,
+
+    // step of the next extend, prepared during the current check
+    output reg           ahead_step_start,
+    output reg  [111:0]  ahead_key,
+    output reg  [111:0]  ahead_node,
+    input  wire          ahead_step_done,
+    input  wire          ahead_zero,
+    input  wire          ahead_in_limits,
+    input  wire [111:0]  ahead_q,
 
     // kinematics and collision
     output reg           fk_start,
@@ -146,6 +156,17 @@ module rrt_sequencer (
     localparam [5:0] S_ABORT          = 6'd45;
     localparam [5:0] S_ABORT_WAIT     = 6'd46;
     localparam [5:0] S_PREPARED       = 6'd47;
+    localparam [5:0] S_AHEAD_WAIT     = 6'd48;
+    localparam [5:0] S_AHEAD_GO       = 6'd49;
+
+    // PREPARED EXTEND PHASES
+    localparam [2:0] AHEAD_IDLE    = 3'd0;
+    localparam [2:0] AHEAD_KEY     = 3'd1;
+    localparam [2:0] AHEAD_SEARCH  = 3'd2;
+    localparam [2:0] AHEAD_LOAD    = 3'd3;
+    localparam [2:0] AHEAD_CAPTURE = 3'd4;
+    localparam [2:0] AHEAD_STEP    = 3'd5;
+    localparam [2:0] AHEAD_READY   = 3'd6;
 
     reg [5:0]   state;
     reg [5:0]   return_state;
@@ -189,6 +210,14 @@ module rrt_sequencer (
     reg          check_over;            // done seen, possibly while preparing
     reg          check_next;            // next connect check started at the last one's end
 
+    // NEXT EXTEND, PREPARED ON TREE B DURING THE CURRENT CHECK
+    reg  [2:0]   ahead_phase;
+    reg          ahead_tree;            // tree of the next extend
+    reg  [8:0]   ahead_index;           // its nearest node
+    reg          ahead_redo;            // tree B grew since the search began
+    reg          search_ahead;          // the running search is the prepared one
+    reg          step_busy;
+
     // NEXT SAMPLE, DRAWN WHILE THE CURRENT ONE IS USED
     reg          draw_tree;
     reg          draw_pending;
@@ -223,11 +252,12 @@ module rrt_sequencer (
     assign nodes_goal    = count_goal;
     assign nn_node_count = nn_tree ? count_goal : count_start;
     assign nn_occupied   = nn_tree ? occupied_goal : occupied_start;
-    assign searching     = search_active;
+    assign searching     = search_active && !search_ahead;
+    assign nn_key_direct = search_ahead;
     assign stepping      = step_start || (step_reads != 3'd0);
 
     // CONFIGURATION WRITES THROUGH PORT 2
-    assign rf_we    = (state == S_CFG_WRITE);
+    assign rf_we    = (state == S_CFG_WRITE) || (state == S_AHEAD_GO);
     assign rf_waddr = write_base + {3'd0, write_joint};
     assign rf_wdata = cfg_stage[16*write_joint +: 16];
 
@@ -238,8 +268,29 @@ module rrt_sequencer (
     wire [255:0] access_occ   = access_tree ? occupied_goal : occupied_start;
     wire [9:0]   access_count = access_tree ? count_goal : count_start;
 
+    // PREPARED EXTEND
+    // The search and the node load of the prepared extend own tree B's macros,
+    // and the sequencer's own macro states wait for them.
+    wire macros_taken  = search_active || (ahead_phase == AHEAD_LOAD);
+    wire ahead_ready   = (ahead_phase == AHEAD_READY) && !ahead_redo;
+    wire ahead_checked = ahead_ready && !ahead_zero && ahead_in_limits;
+    wire step_running  = step_start || step_busy;
+    wire limit_reached = (iterations == {iter_limit == 16'd0, iter_limit});
+    wire check_lost    = (check_done && check_hit) || (check_over && check_hit_q && !check_start);
+
+    // The extend's kinematics is done once its last pass is taken, so the
+    // connect's search, node load and step can use the ports while the check
+    // streams its last passes.
+    wire connect_go = (state == S_CHECK_WAIT) && (after_write == S_EXT_VALID) && !connect_ready &&
+                      !hit_seen && !check_hit_now && !check_over && !check_done && check_busy &&
+                      !fk_busy && !fk_start && !macros_taken;
+
+    wire ahead_go = (ahead_phase == AHEAD_KEY) && draw_ready && !search_active && !connect_go &&
+                    ((state == S_CHECK_WAIT) || (state == S_AHEAD_WAIT));
+
     // NODE READ DATA
     wire [127:0] access_node_word = node_rdata[128*{access_tree, access_index[0]} +: 128];
+    wire [127:0] ahead_node_word  = node_rdata[128*{ahead_tree, ahead_index[0]} +: 128];
     wire [127:0] goal_node_word   = node_rdata[128*{1'b1, index_walk[0]} +: 128];
     wire [127:0] start_node_word  = node_rdata[128*{1'b0, index_walk[0]} +: 128];
     wire [63:0]  access_hash_word = access_tree ? hash_rdata[127:64] : hash_rdata[63:0];
@@ -366,8 +417,10 @@ module rrt_sequencer (
         endcase
     end
 
-    wire [3:0] node_onehot = {node_select == 2'd3, node_select == 2'd2, node_select == 2'd1, node_select == 2'd0};
-    wire [1:0] hash_onehot = {hash_select, !hash_select};
+    wire [3:0] node_onehot  = {node_select == 2'd3, node_select == 2'd2, node_select == 2'd1, node_select == 2'd0};
+    wire [1:0] hash_onehot  = {hash_select, !hash_select};
+    wire [1:0] ahead_select = {ahead_tree, ahead_index[0]};
+    wire [3:0] ahead_onehot = {ahead_select == 2'd3, ahead_select == 2'd2, ahead_select == 2'd1, ahead_select == 2'd0};
 
     always @(*) begin
         if (search_active) begin
@@ -377,6 +430,13 @@ module rrt_sequencer (
             hash_ce    = nn_tree ? {nn_hash_ce, 1'b0} : {1'b0, nn_hash_ce};
             hash_we    = 2'd0;
             hash_addr  = {nn_hash_addr, nn_hash_addr};
+        end else if (ahead_phase == AHEAD_LOAD) begin
+            node_ce    = ahead_onehot;
+            node_we    = 4'd0;
+            node_addr  = {4{ahead_index[8:1]}};
+            hash_ce    = 2'd0;
+            hash_we    = 2'd0;
+            hash_addr  = 16'd0;
         end else if (state == S_ROOT_WRITE) begin
             node_ce    = 4'b0101;
             node_we    = 4'b0101;
@@ -482,11 +542,18 @@ module rrt_sequencer (
             draw_tree       <= 1'b0;
             draw_pending    <= 1'b0;
             draw_ready      <= 1'b0;
+            ahead_phase     <= AHEAD_IDLE;
+            ahead_tree      <= 1'b0;
+            ahead_redo      <= 1'b0;
+            ahead_step_start <= 1'b0;
+            search_ahead    <= 1'b0;
+            step_busy       <= 1'b0;
         end else begin
             sampler_load    <= 1'b0;
             sampler_request <= 1'b0;
             nn_start        <= 1'b0;
             step_start      <= 1'b0;
+            ahead_step_start <= 1'b0;
             fk_start        <= 1'b0;
             fk_abort        <= 1'b0;
             check_start     <= 1'b0;
@@ -512,8 +579,15 @@ module rrt_sequencer (
             else if (step_cycles != 3'd7)
                 step_cycles <= step_cycles + 3'd1;
 
-            if (nn_done)
+            if (nn_done) begin
                 search_active <= 1'b0;
+                search_ahead  <= 1'b0;
+            end
+
+            if (step_start)
+                step_busy <= 1'b1;
+            else if (step_done)
+                step_busy <= 1'b0;
 
             // The step writes joint j of Q six cycles after reading it, and the
             // kinematics reads joint j two cycles after its start, so a start
@@ -554,6 +628,58 @@ module rrt_sequencer (
             end else if (check_hold && state != S_CHECK_WAIT) begin
                 check_hold <= 1'b0;
             end
+
+            // PREPARED EXTEND
+            // Begun in each check of an iteration for the next one, and searched again
+            // after every insert into its tree. The key is taken only once the draw
+            // requested at this iteration's start is complete.
+            case (ahead_phase)
+                AHEAD_IDLE: begin
+                    if (state == S_CHECK_WAIT && after_write != S_ROOT_CHECKED) begin
+                        ahead_tree  <= !active_tree;
+                        ahead_phase <= AHEAD_KEY;
+                    end
+                end
+
+                AHEAD_KEY: begin
+                    if (ahead_go) begin
+                        ahead_key     <= !sampler_biased ? sample : ahead_tree ? start_cfg : goal_cfg;
+                        nn_start      <= 1'b1;
+                        nn_tree       <= ahead_tree;
+                        search_active <= 1'b1;
+                        search_ahead  <= 1'b1;
+                        ahead_redo    <= 1'b0;
+                        ahead_phase   <= AHEAD_SEARCH;
+                    end
+                end
+
+                AHEAD_SEARCH: begin
+                    if (nn_done) begin
+                        ahead_index <= nn_nearest;
+                        ahead_phase <= AHEAD_LOAD;
+                    end
+                end
+
+                AHEAD_LOAD: begin
+                    ahead_phase <= AHEAD_CAPTURE;
+                end
+
+                AHEAD_CAPTURE: begin
+                    ahead_node       <= ahead_node_word[111:0];
+                    ahead_step_start <= 1'b1;
+                    ahead_phase      <= AHEAD_STEP;
+                end
+
+                AHEAD_STEP: begin
+                    if (ahead_step_done)
+                        ahead_phase <= ahead_redo ? AHEAD_KEY : AHEAD_READY;
+                end
+
+                default: begin
+                    if (ahead_redo)
+                        ahead_phase <= AHEAD_KEY;
+                end
+            endcase
 
             case (state)
                 S_IDLE: begin
@@ -776,19 +902,20 @@ module rrt_sequencer (
                 end
 
                 S_ITER_END: begin
-                    if (iterations == {iter_limit == 16'd0, iter_limit}) begin
+                    if (limit_reached) begin
                         outcome <= OUT_LIMIT;
                         state   <= S_END;
                     end else begin
                         active_tree   <= !active_tree;
                         connect_ready <= 1'b0;
                         iterations    <= iterations + 17'd1;
-                        state         <= S_SAMPLE_WAIT;
+                        state         <= (ahead_phase == AHEAD_IDLE) ? S_SAMPLE_WAIT : S_AHEAD_WAIT;
                     end
                 end
 
                 // PATH
                 S_JOIN: begin
+                    ahead_phase   <= AHEAD_IDLE;
                     index_walk    <= active_tree ? index_qa : index_m;
                     stack_word    <= 54'd0;
                     stack_fill    <= 3'd0;
@@ -885,9 +1012,14 @@ module rrt_sequencer (
                     end
                 end
 
+                // A prepared search left running must end before the next query
+                // writes its roots.
                 S_END: begin
-                    query_end <= 1'b1;
-                    state     <= S_IDLE;
+                    ahead_phase <= AHEAD_IDLE;
+                    if (!macros_taken) begin
+                        query_end <= 1'b1;
+                        state     <= S_IDLE;
+                    end
                 end
 
                 // SUBROUTINE: WRITE cfg_stage TO THE REGISTER FILE
@@ -997,11 +1129,7 @@ module rrt_sequencer (
                         next_fk  <= 1'b1;
                     end
 
-                    // The extend's kinematics is done once its last pass is taken, so the
-                    // connect's search, node load and step can use the ports while the
-                    // check streams its last passes.
-                    if (after_write == S_EXT_VALID && !connect_ready && !hit_seen && !check_hit_now &&
-                        !check_over && !check_done && check_busy && !fk_busy && !fk_start) begin
+                    if (connect_go) begin
                         preparing    <= 1'b1;
                         cfg_stage    <= q_hold;
                         write_base   <= BASE_T;
@@ -1022,6 +1150,78 @@ module rrt_sequencer (
 
                     if (check_done || (check_over && !check_start))
                         state <= S_FK_WAIT;
+
+                    // A hit with the next extend prepared ends the iteration here and starts
+                    // the next one's kinematics and check in the following cycle, which the
+                    // hit's stop has freed unless a start went out in this cycle. A step of
+                    // the connect still writing Q sends the hit the long way.
+                    if (check_lost && ahead_checked && !limit_reached && !fk_start && !step_running) begin
+                        active_tree     <= !active_tree;
+                        connect_ready   <= 1'b0;
+                        iterations      <= iterations + 17'd1;
+                        draw_ready      <= 1'b0;
+                        sampler_request <= 1'b1;
+                        draw_tree       <= active_tree;
+                        draw_pending    <= 1'b1;
+                        index_n         <= ahead_index;
+                        q_hold          <= ahead_q;
+                        cfg_stage       <= ahead_q;
+                        write_base      <= BASE_Q;
+                        write_joint     <= 3'd0;
+                        after_write     <= S_EXT_VALID;
+                        early_check     <= 1'b0;
+                        step_start      <= 1'b0;
+                        next_step       <= 1'b0;
+                        next_step_done  <= 1'b0;
+                        next_fk         <= 1'b0;
+                        hit_seen        <= 1'b0;
+                        ahead_phase     <= AHEAD_IDLE;
+                        fk_start        <= 1'b1;
+                        check_start     <= 1'b1;
+                        state           <= S_AHEAD_GO;
+                    end
+                end
+
+                // The prepared iteration waits for its search, node load and step, and
+                // for the units that the ended one left running. A zero or out-of-limits
+                // step ends it with no check, as in an extend.
+                S_AHEAD_WAIT: begin
+                    if (ahead_ready && !fk_busy && !step_running) begin
+                        draw_ready      <= 1'b0;
+                        sampler_request <= 1'b1;
+                        draw_tree       <= !active_tree;
+                        draw_pending    <= 1'b1;
+                        index_n         <= ahead_index;
+                        q_hold          <= ahead_q;
+                        cfg_stage       <= ahead_q;
+                        write_base      <= BASE_Q;
+                        write_joint     <= 3'd0;
+                        after_write     <= S_EXT_VALID;
+                        early_check     <= 1'b0;
+                        next_step       <= 1'b0;
+                        next_step_done  <= 1'b0;
+                        next_fk         <= 1'b0;
+                        hit_seen        <= 1'b0;
+                        ahead_phase     <= AHEAD_IDLE;
+                        if (ahead_checked) begin
+                            fk_start    <= 1'b1;
+                            check_start <= 1'b1;
+                            state       <= S_AHEAD_GO;
+                        end else begin
+                            state <= S_ITER_END;
+                        end
+                    end
+                end
+
+                // The kinematics starts with the first joint written and reads joint j
+                // two cycles after the start, through the write bypass at the latest.
+                S_AHEAD_GO: begin
+                    if (write_joint == 3'd6) begin
+                        write_joint <= 3'd0;
+                        state       <= S_CHECK_WAIT;
+                    end else begin
+                        write_joint <= write_joint + 3'd1;
+                    end
                 end
 
                 S_PREPARED: begin
@@ -1054,10 +1254,12 @@ module rrt_sequencer (
 
                 // SUBROUTINE: INSERT Q INTO TREE access_tree WITH PARENT insert_parent
                 S_INSERT: begin
-                    new_index     <= access_count[8:0];
-                    insert_bucket <= q_bucket;
-                    insert_fresh  <= !access_occ[q_bucket];
-                    state         <= access_occ[q_bucket] ? S_INSERT_MERGE : S_INSERT_DONE;
+                    if (!macros_taken) begin
+                        new_index     <= access_count[8:0];
+                        insert_bucket <= q_bucket;
+                        insert_fresh  <= !access_occ[q_bucket];
+                        state         <= access_occ[q_bucket] ? S_INSERT_MERGE : S_INSERT_DONE;
+                    end
                 end
 
                 S_INSERT_MERGE: begin
@@ -1069,6 +1271,8 @@ module rrt_sequencer (
                         count_goal <= count_goal + 10'd1;
                     else
                         count_start <= count_start + 10'd1;
+                    if (access_tree == ahead_tree)
+                        ahead_redo <= 1'b1;
                     state <= return_state;
                 end
 
@@ -1076,6 +1280,20 @@ module rrt_sequencer (
                     state <= S_IDLE;
                 end
             endcase
+        end
+    end
+
+    // SHARING CHECKS
+    // No insert may change a tree under a search, the macros have one user a
+    // cycle, and a prepared Q lands no later than the kinematics reads it.
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (state == S_INSERT_MERGE || state == S_INSERT_DONE)
+                assert (!search_active);
+            if (macros_taken)
+                assert (state == S_INSERT || (!node_access && !hash_access && state != S_ROOT_WRITE && state != S_ROOT_HASH));
+            if (rf_we && rf_waddr >= BASE_Q && rf_waddr <= BASE_Q + 6'd6 && fk_busy && !fk_start)
+                assert ({2'd0, fk_age} <= rf_waddr - BASE_Q + 6'd1);
         end
     end
 

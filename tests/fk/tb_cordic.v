@@ -16,6 +16,7 @@ wire [15:0] neg_sine;
 rrt_cordic dut (
     .clk       (clk),
     .rst       (rst),
+    .flush     (1'b0),
     .in_valid  (in_valid),
     .angle     (angle),
     .out_valid (out_valid),

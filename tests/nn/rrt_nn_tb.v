@@ -30,11 +30,15 @@ module rrt_nn_tb;
     reg  [255:0] node_rdata;
     wire         done;
     wire [8:0]   nearest;
+    reg          key_direct;
+    reg  [111:0] search_key;
 
     rrt_nn dut (
         .clk        (clk),
         .rst        (rst),
         .start      (start),
+        .key_direct (key_direct),
+        .key_value  (search_key),
         .key_base   (key_base),
         .node_count (node_count),
         .occupied   (occupied),
@@ -55,15 +59,16 @@ module rrt_nn_tb;
     // REGISTER FILE
 
     // The search owns ports 3-5 in the start cycle and the two after it. In every other
-    // cycle another unit has them, so the bus carries X for the search.
+    // cycle, and in a search with the direct key, another unit has them, so the bus
+    // carries X for the search.
     reg [15:0] regs [0:47];
     reg [2:0]  owner;
     reg        port_owned;
     reg [17:0] port_addr;
 
     always @(posedge clk) begin
-        owner <= {owner[1:0], start};
-        port_owned <= start | owner[0] | owner[1];
+        owner <= {owner[1:0], start & !key_direct};
+        port_owned <= (start & !key_direct) | owner[0] | owner[1];
         port_addr <= rf_raddr;
         if ((start | owner[0] | owner[1]) && ^rf_raddr === 1'bx) begin
             $display("ERROR: read address unknown at %0t", $time);
@@ -128,7 +133,6 @@ module rrt_nn_tb;
     // DISTANCE MONITOR
 
     // Every distance leaving the carry-save tree is checked against a direct sum.
-    reg [111:0] search_key;
     reg [127:0] node_word;
     reg [65:0]  rows;
     reg [15:0]  delta;
@@ -248,6 +252,7 @@ module rrt_nn_tb;
 
         rst = 1'b1;
         start = 1'b0;
+        key_direct = 1'b0;
         key_base = 6'd0;
         node_count = 10'd1;
         occupied = 256'd0;
@@ -278,6 +283,7 @@ module rrt_nn_tb;
                     mode = command[138:137];
                     node_count = command[127:118];
                     load_key(command[111:0], command[117:112]);
+                    key_direct = searches % 2;
                     search;
                     searches = searches + 1;
                     best_distance = dut.u_distance.best_x[41:9] + dut.u_distance.best_y;
