@@ -60,12 +60,15 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/cardinal_rrt/$(ECO_VARIANT)
 # only the nets that it routes again.
 ECO_SETUP_MARGIN_PS = 5
 ECO_HOLD_MARGIN_PS = 5
+# 'swap' changes only threshold voltages and keeps every wire; 'reroute' also
+# buffers, resizes and routes the touched nets again.
+ECO_MODE ?= swap
 
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/cardinal_rrt/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/cardinal_rrt/$(ECO_VARIANT)
-	$(ORFS) ECO_OUT=$(ECO_RESULTS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	$(ORFS) ECO_OUT=$(ECO_RESULTS) ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory orfs-do-6_report orfs-do-gds FLOW_VARIANT=$(ECO_VARIANT)

@@ -51,66 +51,100 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set nets_before [$net getName] [net_pins $net] }
 }
 
-# REPAIR
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# THRESHOLD SWAP ONLY
+# With ECO_MODE=swap the repair only changes a cell's threshold voltage. The
+# three flavours share footprint and pins, so every wire stays as it is and
+# the block needs no new route, only a new GDS.
+if {$::env(ECO_MODE) eq "swap"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -sequence vt_swap \
+        -match_cell_footprint -skip_pin_swap
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $insts_before $name]} {
+            utl::error FLW 950 "ECO_MODE swap added $name"
+        }
+        lassign [dict get $insts_before $name] master x y orient
+        lassign [inst_state $inst] new_master new_x new_y new_orient
+        if {$x != $new_x || $y != $new_y || $orient ne $new_orient} {
+            utl::error FLW 951 "ECO_MODE swap moved $name"
+        }
+        if {$master ne $new_master} {
+            set old [[ord::get_db] findMaster $master]
+            set new [$inst getMaster]
+            if {[$old getWidth] != [$new getWidth] || [regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} $new_master {}]} {
+                utl::error FLW 952 "ECO_MODE swap changed $name from $master to $new_master"
+            }
+            incr swapped
+        }
+    }
+    if {[llength [$block getInsts]] != [dict size $insts_before]} {
+        utl::error FLW 953 "ECO_MODE swap removed cells"
+    }
+    puts "ECO_SWAP cells=$swapped"
+} else {
+    # REPAIR
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
-# LEGALIZE NEW CELLS ONLY
-# Cells that the repair left alone are locked, so that legalization moves only
-# new and resized ones and their neighbours keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    # LEGALIZE NEW CELLS ONLY
+    # Cells that the repair left alone are locked, so that legalization moves only
+    # new and resized ones and their neighbours keep their wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "ECO_PLACEMENT locked=[llength $locked]"
-check_placement
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "ECO_PLACEMENT locked=[llength $locked]"
+    check_placement
 
-# WIRES TO REDO
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    # WIRES TO REDO
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+        }
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-        dict set touched $name 1
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+            dict set touched $name 1
+        }
     }
-}
-set removed 0
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+    set removed 0
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
     }
-}
-puts "ECO_NETS touched=[dict size $touched] wires_removed=$removed"
-global_route -end_incremental
+    puts "ECO_NETS touched=[dict size $touched] wires_removed=$removed"
+    global_route -end_incremental
 
-# ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+    # ROUTE AND FILL
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+        -droute_end_iter 64 -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+}
 
 file mkdir $::env(ECO_OUT)
 write_db $::env(ECO_OUT)/6_1_fill.odb
