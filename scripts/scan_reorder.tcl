@@ -75,6 +75,27 @@ for {set k 0} {[$block findInst scan_input_$k] ne "NULL"} {incr k} {
         }
     }
 
+    # Chain ends on the free tree
+    # The first and last flops are port registers, whose clock must lie near
+    # the mean arrival. A gated branch can be 60 ps late, so each end takes
+    # the free-tree flop nearest to it in the chain's order.
+    foreach end {first last} {
+        set places [lsearch -all $reordered *]
+        if {$end eq "last"} { set places [lreverse $places] }
+        foreach place $places {
+            if {[clock_gate_of [lindex $reordered $place]] eq ""} {
+                set flop [lindex $reordered $place]
+                set reordered [lreplace $reordered $place $place]
+                if {$end eq "first"} {
+                    set reordered [linsert $reordered 0 $flop]
+                } else {
+                    lappend reordered $flop
+                }
+                break
+            }
+        }
+    }
+
     # Stitch again
     set chain_net $input_net
     foreach inst $reordered {
