@@ -210,9 +210,10 @@ OWN_CHECKS ?= check-scan own-checks
 # the repair on the routed database.
 SIGNOFF_VARIANT ?= base
 
-# The full run writes its figures to runs/signoff.csv, which is committed with
-# the run's record.
-SIGNOFF_ARGS ?= --record
+# Sign-off compares the run's main figures with runs/signoff.csv. After a
+# change that moves them, SIGNOFF_ARGS=--record writes the file anew, and the
+# record check then fails until a later run compares with it.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:

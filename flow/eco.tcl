@@ -56,8 +56,27 @@ foreach net [$block getNets] {
 # three flavours share footprint and pins, so every wire stays as it is and
 # the block needs no new route, only a new GDS.
 if {$::env(ECO_MODE) eq "swap"} {
+    # The resizer reports each swap to the global router, which crashes
+    # (signal 11 in addDirtyNet) unless an incremental route is open.
+    global_route -start_incremental
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -sequence vt_swap \
         -match_cell_footprint -skip_pin_swap
+
+    # The resizer may still size a cell up within its footprint, whose pins
+    # need not match the old ones: such a cell goes back to its old master.
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $insts_before $name]} continue
+        set master [lindex [dict get $insts_before $name] 0]
+        set new_master [[$inst getMaster] getName]
+        if {$master ne $new_master && [regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} $new_master {}]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr reverted
+        }
+    }
+    puts "ECO_SWAP reverted=$reverted"
+    global_route -end_incremental
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
