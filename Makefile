@@ -66,10 +66,15 @@ ECO_MODE ?= swap
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_swap.tcl
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/cardinal_rrt/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/cardinal_rrt/$(ECO_VARIANT)
 	$(ORFS) ECO_OUT=$(ECO_RESULTS) ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	if [ $(ECO_MODE) = swap ]; then \
+		DATABASE=$(RESULTS)/6_1_fill.odb SWAPS=$(ECO_RESULTS)/swaps.txt OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+			openroad -no_init -no_splash -exit -threads 1 flow/eco_swap.tcl && \
+		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	fi
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory orfs-do-6_report orfs-do-gds FLOW_VARIANT=$(ECO_VARIANT)
 

@@ -53,54 +53,42 @@ foreach net [$block getNets] {
 
 # THRESHOLD SWAP ONLY
 # With ECO_MODE=swap the repair only changes a cell's threshold voltage. The
-# three flavours share footprint and pins, so every wire stays as it is and
-# the block needs no new route, only a new GDS.
+# three flavours share footprint and pin shapes, so every wire can stay. This
+# session only picks the swaps and writes them to swaps.txt: the resizer
+# reports each change to the global router, which crashes (signal 11 in
+# addDirtyNet) unless an incremental route is open, and closing that route
+# deletes the wires of every touched net (119 opens in runs/009). The swaps
+# are applied to the routed database by flow/eco_swap.tcl in a session of
+# its own.
 if {$::env(ECO_MODE) eq "swap"} {
-    # The resizer reports each swap to the global router, which crashes
-    # (signal 11 in addDirtyNet) unless an incremental route is open.
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -sequence vt_swap \
         -match_cell_footprint -skip_pin_swap
+    report_eco swapped
 
-    # The resizer may still size a cell up within its footprint, whose pins
-    # need not match the old ones: such a cell goes back to its old master.
-    set reverted 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $insts_before $name]} continue
-        set master [lindex [dict get $insts_before $name] 0]
-        set new_master [[$inst getMaster] getName]
-        if {$master ne $new_master && [regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} $new_master {}]} {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            incr reverted
-        }
-    }
-    puts "ECO_SWAP reverted=$reverted"
-    global_route -end_incremental
-    set swapped 0
+    # Flavour changes only; a footprint sizing is left out.
+    set swaps {}
+    set skipped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $insts_before $name]} {
             utl::error FLW 950 "ECO_MODE swap added $name"
         }
-        lassign [dict get $insts_before $name] master x y orient
-        lassign [inst_state $inst] new_master new_x new_y new_orient
-        if {$x != $new_x || $y != $new_y || $orient ne $new_orient} {
-            utl::error FLW 951 "ECO_MODE swap moved $name"
+        set master [lindex [dict get $insts_before $name] 0]
+        set new_master [[$inst getMaster] getName]
+        if {$master eq $new_master} continue
+        if {[regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} $new_master {}]} {
+            incr skipped
+            continue
         }
-        if {$master ne $new_master} {
-            set old [[ord::get_db] findMaster $master]
-            set new [$inst getMaster]
-            if {[$old getWidth] != [$new getWidth] || [regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} $new_master {}]} {
-                utl::error FLW 952 "ECO_MODE swap changed $name from $master to $new_master"
-            }
-            incr swapped
-        }
+        lappend swaps [list $name $master $new_master]
     }
-    if {[llength [$block getInsts]] != [dict size $insts_before]} {
-        utl::error FLW 953 "ECO_MODE swap removed cells"
-    }
-    puts "ECO_SWAP cells=$swapped"
+    file mkdir $::env(ECO_OUT)
+    set stream [open $::env(ECO_OUT)/swaps.txt w]
+    foreach swap $swaps { puts $stream $swap }
+    close $stream
+    puts "ECO_SWAP cells=[llength $swaps] sizings_left_out=$skipped"
+    exit
 } else {
     # REPAIR
     remove_fillers
