@@ -124,3 +124,21 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      -
      -
      - 5,141 hold buffers against 9,269
+   * - 009 second full run, variant base
+     - a703db8 RTL, flow of d1dd318
+     - sign-off
+     - -19.0
+     - -54.9
+     - +0.16
+     - 0
+     - 0 router markers
+     - 13,406 (101,903 cells)
+   * - 009 second full run, variant eco (threshold swaps)
+     - as 009 base, ECO of 0a4e662
+     - sign-off, cut off by the loss of the machine
+     - +5.5
+     - 0
+     - +0.2 (flow)
+     - 0
+     - no wire touched
+     - 48 swaps
