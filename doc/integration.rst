@@ -70,25 +70,153 @@ early, by 8.8 ps at FF on ``done_irq`` in the layout checked so far.
 Against the block timed with our derates, the models are up to 48 ps
 optimistic; the top's derates must cover the block's paths as well as its own.
 
-Outline
--------
+Outline and pins
+----------------
 
-The core is sized so that standard cells and macros fill 52% of it after
-synthesis, at 1.25:1, with a 2.160 um margin on every side. For the frozen
-RTL that gives a core of 221.724 x 177.390 um and a die of 226.044 x
-181.710 um. The layout that has been signed off so far comes from the RTL
-before the last sequencer change and is 225.720 x 181.440 um.
+The outline is fixed: a die of 226.044 x 181.710 um around a core of
+221.724 x 177.390 um, with a 2.160 um margin on every side. The frozen RTL
+fills 52% of the core after synthesis, and the RTL of the prepared extend
+53.67%.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins (centres in um along the edge, from the south-west corner)
+   * - west
+     - M4
+     - ``obs_data``, ``obs_ready``, ``obs_valid`` at 47.3 to 84.9,
+       ``task_data``, ``task_ready``, ``task_valid`` at 121.7 to 134.1
+   * - east
+     - M4
+     - ``path_data``, ``path_ready``, ``path_valid`` at 73.3 to 97.6
+   * - south
+     - M5
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``scan_*``,
+       ``reg_*`` at 0.7 to 36.2, ``done_irq`` at 65.4
+   * - north
+     - none
+     - no pin
+   * - supply
+     - M7
+     - 21 ``VDD`` and 21 ``VSS`` straps, vertical, over the whole height,
+       from x = 4.16 to 221.25
+
+The positions are those of the layout of runs/009 (placed by the flow, so a
+new layout can move them along their edge).
+
+Keep-out
+--------
+
+A 20 x 20 um area at the core's north-east corner, reaching to the die's
+north and east edges, holds no rows, cells or pins and no wiring on M1 to
+M5. The abstract leaves it open on M1 to M5. The top may place its thermal
+sensor and process monitor there and route to them on M1 to M5. Over the
+keep-out the block draws only its M6 and M7 straps.
+
+Clocks
+------
 
 ``clk_core`` runs at 1,066 MHz (938 ps), the SoC's LPDDR5X-8533 rate divided
 by eight, so path beats reach the trajectory buffer without a crossing.
-``clk_reg`` runs at 250 MHz and is asynchronous to it. Both resets are
-asynchronous at the pins and are synchronized inside. The top must hold
-``rst_core_n`` low for at least 16 ``clk_core`` cycles and 3 ``clk_reg``
-cycles, whichever is longer, and ``rst_reg_n`` for at least 3 ``clk_reg``
-cycles, with both clocks running.
+``clk_reg`` runs at 250 MHz and is asynchronous to it. In scan shift both run
+at 200 MHz. Each clock pin drives its own tree, and the SRAM macros hang on
+the register tree about 40 ps ahead of the registers' mean at FF, which pays
+for their 50 ps input hold.
+
+Insertion delay and skew at the registers on the routed block of runs/009,
+from the extracted wires, one corner a session (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion min / mean / max (ps)
+     - skew (ps)
+   * - ``clk_core``
+     - SS
+     - 348 / 368 / 433
+     - 85
+   * - ``clk_core``
+     - TT
+     - 258 / 274 / 328
+     - 71
+   * - ``clk_core``
+     - FF
+     - 206 / 221 / 270
+     - 63
+   * - ``clk_reg``
+     - SS
+     - 98 / 100 / 104
+     - 6
+   * - ``clk_reg``
+     - TT
+     - 69 / 72 / 75
+     - 6
+   * - ``clk_reg``
+     - FF
+     - 53 / 56 / 59
+     - 6
+
+The top balances its branch to each copy against the mean insertion delay.
+The port budgets below count from that mean, so a top that meets them at the
+clock pin need not know the tree.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and are synchronized inside by two
+flops of their own domain. They must be held with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone, it
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles and 3 ``clk_reg`` cycles, whichever is longer
+       (15.0 ns at the nominal clocks)
+     - ends any query and path, clears CONTROL.RUN, returns the constants
+       to their defaults and empties the obstacle list, and cancels a
+       register access pending across it, which the port side acknowledges
+       without effect
+   * - ``rst_reg_n``
+     - 3 ``clk_reg`` cycles
+     - resets the register port's side of the handshake only; a query in
+       progress goes on
+
+Scan
+----
+
+Every flop except the reset and handshake synchronizers is a scan flop, on
+eight chains. ``scan_enable`` selects shift, and ``scan_mode`` bypasses the
+reset synchronizers so that the tester drives the resets. ASAP7's scan flop
+has only an inverted output, so each chain inverts at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - length
+   * - 0 to 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk_core``
+     - 1,557 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_reg``
+     - 87
+
+The chains are stitched by location after placement and reordered by clock
+leaf after the tree. Shift runs at 5.0 ns on both clocks, and the shift
+timing models (``cardinal_rrt_shift_*.lib``) time the chain ports. The
+synchronizers are left out of the chains and must be covered by the top's
+own tests of the resets and the register port.
 
 Port timing
 -----------
@@ -121,16 +249,41 @@ registers, with a BUFx4 driver and 5 fF of load on every port.
 Power
 -----
 
-The block's supply pins are M7 straps. M8 and M9 are left empty for the top's
-mesh, which must land on the M7 straps. Our static IR-drop analysis feeds the
-grid at the assumed crossings of the top's M8 straps with the block's M7
-straps, and holds the drop to 2% of the supply, the block's own share.
+The block's supply pins are its M7 straps, 21 for each net. M8 and M9 are
+left empty for the top's mesh, which must land on the M7 straps. Our static
+IR-drop analysis assumes the top's M8 straps alternate VDD and VSS every
+10 um across the block, so that each net is fed where one of its M8 straps
+(20 um apart) crosses one of its own M7 straps. On that feed the drop stays
+within 2% of the supply, the block's own share, at the workload's power.
 
-Keep-out
---------
+.. list-table::
+   :header-rows: 1
 
-A 20 x 20 um area at the block's north-east corner holds no cells and no M1 to
-M5 wiring, for the top's thermal sensor and process monitor.
+   * - figure
+     - value
+     - run
+   * - power at TT on the workload
+     - POWER_FIGURE
+     - runs/009, variant eco
+   * - static IR drop, VDD and VSS
+     - IR_FIGURE
+     - runs/009, variant eco
+
+The flow's own final report reads a larger drop on the same layout (7.73% on
+VDD and 4.48% on VSS). It analyses the slow corner at 0.63 V with 221 mW from
+the tool's default switching activity, 3.3 times the workload's power, and
+feeds the grid at the tool's default points rather than at the top's M8
+crossings. It is not the sign-off figure.
+
+Rebuilding the views
+--------------------
+
+``make views`` writes every view of the variant that sign-off names
+(``SIGNOFF_VARIANT``), or of the database given in ``VIEWS_DB``,
+``VIEWS_SPEF`` and ``VIEWS_GDS``, in about four minutes. ``make
+views-check`` compares them with the layout and with the block's timing,
+and ``make views-check-spoiled`` shows both checks failing on spoiled
+copies.
 
 Software
 --------

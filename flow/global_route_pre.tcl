@@ -1,6 +1,9 @@
 # CLOCK LAYERS
-# The tree was estimated on M5, so its nets are routed on M5 and M6.
-set_routing_layers -clock M5-M6
+# Clock nets take the signal layers. Held to M5 and M6, the global router sent
+# the leaf nets that cross the goal tree's node macros 40 to 80 um south round
+# them (259 um of route for 66 um of pins), a register 150 ps late at SS and a
+# leaf input slew of 363 ps; on M2 to M7 no clock net routed over twice its
+# Steiner length.
 
 # LAYER ADJUSTMENTS
 # With the platform's 0.25 on every layer, the routing trial put 42% of M2's
@@ -16,5 +19,5 @@ set_global_routing_layer_adjustment M5-M7 0.15
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform's clock estimate (51 ohm/um) is an average over the stack. The
-# tree is routed on M5, so its wires are estimated with M5's own values.
+# tree was built on M5's own values, and so are its estimates until the route.
 set_wire_rc -clock -layer M5
