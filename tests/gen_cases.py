@@ -1199,6 +1199,45 @@ def tie_plan(rng, margin, near, least_size):
     return size, offsets, steps
 
 
+def compress(a, b, c):
+    """Three 44-bit rows to a sum row and a carry row."""
+    mask = (1 << 44) - 1
+    return (a ^ b ^ c) & mask, (a & b | a & c | b & c) << 1 & mask
+
+
+def distance_rows(key, node):
+    """The two carry-save rows of dist(key, node), as the distance unit forms them."""
+    squares = []
+    for k, n in zip(key, node):
+        d = model.wrap16(k - n)
+        magnitude = d if d >= 0 else ~d & 0x7FFF
+        rows = []
+        for pair in range(8):
+            row = 0
+            if magnitude >> pair & 1:
+                row |= ((magnitude >> (pair + 1)) << 2 | 1) << 2 * pair
+            if pair < 7 and magnitude >> (pair + 8) & 1:
+                row |= ((magnitude >> (pair + 9)) << 2 | 1) << (2 * pair + 16)
+            rows.append(row)
+        rows.append(magnitude << 1 | 1 if d < 0 else 0)
+        level1 = [compress(*rows[i:i + 3]) for i in (0, 3, 6)]
+        level2a = compress(level1[0][0], level1[0][1], level1[1][0])
+        level2b = compress(level1[1][1], level1[2][0], level1[2][1])
+        level3 = compress(level2a[0], level2a[1], level2b[0])
+        level4 = compress(level3[0], level3[1], level2b[1])
+        squares += [level4[0] & 0x7FFFFFFF, level4[1] & 0x7FFFFFFF]
+    merge1 = [compress(*squares[i:i + 3]) for i in (0, 3, 6, 9)]
+    merge2a = compress(merge1[0][0], merge1[0][1], merge1[1][0])
+    merge2b = compress(merge1[1][1], merge1[2][0], merge1[2][1])
+    merge2c = compress(merge1[3][0], merge1[3][1], squares[12])
+    merge3a = compress(merge2a[0], merge2a[1], merge2b[0])
+    merge3b = compress(merge2b[1], merge2c[0], merge2c[1])
+    merge4 = compress(merge3a[0], merge3a[1], merge3b[0])
+    merge5 = compress(merge4[0], merge4[1], merge3b[1])
+    merge6 = compress(merge5[0], merge5[1], squares[13])
+    return merge6[0] & 0x1FFFFFFFF, merge6[1] & 0x1FFFFFFFF
+
+
 def tie_case(rng, base, margin, near, least_size=1500):
     """Start and goal whose third iteration compares nodes 0 and 1 at the margin, or None."""
     plan = tie_plan(rng, margin, near, least_size)
@@ -1304,6 +1343,30 @@ def tie_cases(st, previous):
             cases += 1
     require(not missing and min(square_bits) >= 4, "tie cases missing: %s, square bit 14 %s" % (missing, square_bits))
     st.note("%d cases; bit 14 of node 1's square set per joint in %s" % (cases, square_bits))
+
+    # In the running minimum, node 1 follows node 0 and is farther by less than
+    # 2^(b + 1), and both of its rows and node 0's first row have bit b set, so a
+    # carry from bit b of the compare decides the winner. Bits below 5 of the
+    # second row are seldom set with joints 0 to 2 this close.
+    rng = Random(0x71E6)
+    carries = []
+    for bit in range(5, 16):
+        for _ in range(2000):
+            case = tie_case(rng, base, -rng.below(1 << (bit + 1)), (0, 1, 2))
+            if case is None:
+                continue
+            scene, start, goal, node1 = case
+            first_x = distance_rows(goal, start)[0]
+            second_x, second_y = distance_rows(goal, node1)
+            if first_x >> bit & second_x >> bit & second_y >> bit & 1:
+                break
+            case = None
+        require(case is not None, "no bucket case with a carry from row bit %d" % bit)
+        change_scene(st, previous, scene)
+        query(st, scene, start, goal)
+        previous = scene
+        carries.append(bit)
+    st.note("bucket cases with a carry from row bits %d to %d" % (carries[0], carries[-1]))
     return previous
 
 
