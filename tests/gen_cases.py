@@ -2279,6 +2279,66 @@ def blocked_case(rng, scene, start, goal, wanted):
     return None
 
 
+def in_bucket(rng, cfg, bucket):
+    """cfg with joints 0 to 2 moved to random angles inside the bucket."""
+    moved = list(cfg)
+    moved[0] = (bucket >> 5) << 13 | rng.below(1 << 13)
+    moved[1] = (bucket >> 2 & 7) << 13 | rng.below(1 << 13)
+    moved[2] = (bucket & 3) << 14 | rng.below(1 << 14)
+    return tuple(moved)
+
+
+def unmarked_root(scene, start, goal, tree_id):
+    """The query's result with the root of one tree written into its bucket word but its occupied
+    bit left clear."""
+    made = []
+
+    class Unmarked(model._Tree):
+        def hash_insert(self, index):
+            if index == 0 and len(made) > tree_id and made[tree_id] is self:
+                bucket = model.bucket_of(self.configs[0])
+                self.slots[bucket][0] = 0
+                self.count[bucket] = 1
+                self.pointer[bucket] = 0
+                return
+            super().hash_insert(index)
+
+    def tree(root):
+        made.append(Unmarked(root))
+        return made[-1]
+
+    original = model._Tree
+    model._Tree = tree
+    try:
+        return model.run_query(scene, start, goal)
+    finally:
+        model._Tree = original
+
+
+def root_mark_case(rng, tree_id, bucket, tries=3000):
+    """A scene, start and goal with the root of tree_id in bucket, whose result changes when that
+    root's occupied bit is left clear, or None."""
+    for attempt in range(tries):
+        scene = core_scene(0x61 + attempt % 7, 24, (0x0300, 0x0500, 0x0800)[attempt % 3], iter_limit=40,
+                           goal_bias=(0, 2, 3, 1)[attempt % 4])
+        root = in_bucket(rng, free_config(rng, scene), bucket)
+        if not model.validate(scene, root)[0]:
+            continue
+        other = in_bucket(rng, root, (bucket, bucket ^ 1, bucket ^ 4, bucket ^ 32)[attempt % 4])
+        if attempt % 2 or not model.validate(scene, other)[0]:
+            other = free_config(rng, scene)
+        start, goal = (root, other) if tree_id == model.TREE_START else (other, root)
+        result, analysis = run(scene, start, goal)
+        if analysis.cycles > 12000:
+            continue
+        changed = unmarked_root(scene, start, goal, tree_id)
+        if (changed.outcome, changed.path, changed.iterations, changed.nodes_start, changed.nodes_goal,
+                changed.pairs) != (result.outcome, result.path, result.iterations, result.nodes_start,
+                                   result.nodes_goal, result.pairs):
+            return scene, start, goal
+    return None
+
+
 def run_nearest():
     """Inserts during a connect that change the next extend's nearest node, ties, and buckets that
     fill in one query and are empty in the next."""
@@ -2343,6 +2403,21 @@ def run_nearest():
         roots = (free_config(rng, scene), free_config(rng, scene))
         query(st, scene, *roots)
         add(scene, *roots)
+
+    # Both roots are marked in one cycle by logic apart from the inserts, so each
+    # root needs a search that its own mark decides.
+    st.note("roots whose own occupied bit decides a later search")
+    rng = Random(0x2140)
+    marks = []
+    for tree_id, bucket in ((1, 214), (1, 215), (1, 41), (1, 128), (0, 214), (0, 215), (0, 41), (0, 128)):
+        case = root_mark_case(rng, tree_id, bucket)
+        require(case is not None, "no query where the mark of root %d in bucket %d matters" % (tree_id, bucket))
+        change_scene(st, previous, case[0])
+        query(st, *case)
+        add(*case)
+        previous = case[0]
+        marks.append("%s %d" % (("start", "goal")[tree_id], bucket))
+    st.note("root marks: " + ", ".join(marks))
     st.note(" ".join("%s %d" % item for item in totals.items()))
     st.note("buckets whose occupied bit held at 1 changes a search: start tree %d, goal tree %d; held at 0: %d, %d"
             % (len(stuck_high[0]), len(stuck_high[1]), len(stuck_low[0]), len(stuck_low[1])))
