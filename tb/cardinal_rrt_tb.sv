@@ -942,6 +942,8 @@ module cardinal_rrt_tb;
             note($sformatf("validate_cycles: %0d busy cycles over %0d queries, %0d pairs", busy_sum,
                            measured_queries, pairs_sum));
             $display("FIGURE validate_cycles %0d", figure);
+            if (arg != 0 && figure > longint'(arg))
+              fail($sformatf("validate_cycles %0d above the bound of %0d", figure, arg));
           end
           OP_HELD_RESET: held_reset(arg[0]);
           OP_RANDOM: begin

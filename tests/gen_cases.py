@@ -50,7 +50,7 @@ OP_QUIET = 0x14        # arg 0 task_ready, 1 obs_ready, 2 path_valid, 3 done_irq
                        # data 31:0 core cycles during which the outputs must stay low
 OP_LIMIT = 0x15        # arg joint; data 15:0 lower, 31:16 upper, checked on every path beat
 OP_MEASURE = 0x16      # arg 1 counts the next queries towards validate_cycles, 0 stops
-OP_FIGURE = 0x17       # print FIGURE validate_cycles
+OP_FIGURE = 0x17       # print FIGURE validate_cycles; arg its bound, 0 for none
 OP_RANDOM = 0x18       # arg core cycles of random port activity, before the first reset only
 OP_HELD_RESET = 0x19   # arg scan_mode; minimum core reset with a read's reg_req held, edges to each output counted
 
@@ -86,6 +86,9 @@ RESET_CORE, RESET_REG, RESET_BOTH = 1, 2, 3
 CYCLES_ACCESS = 34
 CYCLES_CHECK = 45
 CYCLES_SEARCH = 12
+
+# validate_cycles of the workload as measured on the frozen RTL, held as its bound
+VALIDATE_CYCLES = 552
 
 
 # PSEUDO-RANDOM NUMBERS
@@ -789,7 +792,9 @@ def run_workload():
         query(st, candidate, start, goal)
         total += analysis.cycles
     st.op(OP_MEASURE, 0)
-    st.op(OP_FIGURE)
+
+    # The recorded figure is a bound, so a lost overlap fails the run.
+    st.op(OP_FIGURE, VALIDATE_CYCLES)
     return st
 
 
