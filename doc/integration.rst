@@ -206,13 +206,14 @@ has only an inverted output, so each chain inverts at every stage.
    * - 0 to 6
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk_core``
-     - 1,557 each
+     - 1,642 or 1,643
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_reg``
      - 87
 
-The chains are stitched by location after placement and reordered by clock
+The 11,585 scan flops are stitched by location after placement, each chain
+starting and ending on a flop of the free clock tree, and reordered by clock
 leaf after the tree. Shift runs at 5.0 ns on both clocks, and the shift
 timing models (``cardinal_rrt_shift_*.lib``) time the chain ports. The
 synchronizers are left out of the chains and must be covered by the top's
