@@ -75,8 +75,7 @@ Outline and pins
 
 The outline is fixed: a die of 226.044 x 181.710 um around a core of
 221.724 x 177.390 um, with a 2.160 um margin on every side. The frozen RTL
-fills 52% of the core after synthesis, and the RTL of the prepared extend
-53.67%.
+fills 53.67% of the core after synthesis (106,688 cells).
 
 .. list-table::
    :header-rows: 1
@@ -86,15 +85,17 @@ fills 52% of the core after synthesis, and the RTL of the prepared extend
      - pins (centres in um along the edge, from the south-west corner)
    * - west
      - M4
-     - ``obs_data``, ``obs_ready``, ``obs_valid`` at 47.3 to 84.9,
-       ``task_data``, ``task_ready``, ``task_valid`` at 121.7 to 134.1
+     - ``obs_data`` at 47.5 to 79.3, ``obs_ready`` at 79.0, ``obs_valid`` at
+       99.3, ``task_data``, ``task_ready``, ``task_valid`` at 121.7 to 134.1
    * - east
      - M4
-     - ``path_data``, ``path_ready``, ``path_valid`` at 73.3 to 97.6
+     - ``path_data``, ``path_ready``, ``path_valid`` at 72.2 to 95.2
    * - south
      - M5
-     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``scan_*``,
-       ``reg_*`` at 0.7 to 36.2, ``done_irq`` at 65.4
+     - ``clk_core`` at 2.3, ``clk_reg`` at 7.8, ``scan_in`` at 0.9 to 1.6,
+       ``scan_enable`` at 2.8, ``reg_*`` at 0.7 to 25.0, ``rst_core_n`` at
+       23.7, ``rst_reg_n`` at 25.1, ``scan_mode`` at 25.2, ``done_irq`` at
+       75.2, ``scan_out`` at 87.1 to 180.6
    * - north
      - none
      - no pin
@@ -103,8 +104,8 @@ fills 52% of the core after synthesis, and the RTL of the prepared extend
      - 21 ``VDD`` and 21 ``VSS`` straps, vertical, over the whole height,
        from x = 4.16 to 221.25
 
-The positions are those of the layout of runs/009 (placed by the flow, so a
-new layout can move them along their edge).
+The positions are those of the layout of runs/010. The flow places the pins
+on their edges, so a new layout can move them along the edge.
 
 Keep-out
 --------
@@ -122,11 +123,12 @@ Clocks
 by eight, so path beats reach the trajectory buffer without a crossing.
 ``clk_reg`` runs at 250 MHz and is asynchronous to it. In scan shift both run
 at 200 MHz. Each clock pin drives its own tree, and the SRAM macros hang on
-the register tree about 40 ps ahead of the registers' mean at FF, which pays
-for their 50 ps input hold.
+the register tree about 40 ps ahead of the registers' mean at FF (25 to
+42 ps in runs/010), which pays for most of their 50 ps input hold.
 
-Insertion delay and skew at the registers on the routed block of runs/009,
-from the extracted wires, one corner a session (``make clock-report``):
+Insertion delay and skew at the registers on the routed block of runs/010
+(variant eco), from the extracted wires, one corner a session
+(``make clock-report``):
 
 .. list-table::
    :header-rows: 1
@@ -137,28 +139,31 @@ from the extracted wires, one corner a session (``make clock-report``):
      - skew (ps)
    * - ``clk_core``
      - SS
-     - 348 / 368 / 433
-     - 85
+     - 349 / 370 / 434
+     - 86
    * - ``clk_core``
      - TT
-     - 258 / 274 / 328
-     - 71
+     - 260 / 277 / 335
+     - 75
    * - ``clk_core``
      - FF
-     - 206 / 221 / 270
-     - 63
+     - 210 / 225 / 280
+     - 70
    * - ``clk_reg``
      - SS
-     - 98 / 100 / 104
-     - 6
+     - 97 / 98 / 100
+     - 3
    * - ``clk_reg``
      - TT
-     - 69 / 72 / 75
-     - 6
+     - 69 / 70 / 72
+     - 3
    * - ``clk_reg``
      - FF
-     - 53 / 56 / 59
-     - 6
+     - 53 / 55 / 56
+     - 3
+
+The SRAM macros' clocks lead the register mean by 25 to 42 ps at FF and 44
+to 63 ps at SS.
 
 The top balances its branch to each copy against the mean insertion delay.
 The port budgets below count from that mean, so a top that meets them at the
@@ -264,14 +269,14 @@ within 2% of the supply, the block's own share, at the workload's power.
      - value
      - run
    * - power at TT on the workload
-     - POWER_FIGURE
-     - runs/009, variant eco
+     - 69.42 mW, of which the SRAMs' stated power is an estimate
+     - runs/010, variant eco
    * - static IR drop, VDD and VSS
-     - IR_FIGURE
-     - runs/009, variant eco
+     - 1.22% (8.55 mV) and 1.05% (7.33 mV), both at the obstacle macro
+     - runs/010, variant eco
 
-The flow's own final report reads a larger drop on the same layout (7.73% on
-VDD and 4.48% on VSS). It analyses the slow corner at 0.63 V with 221 mW from
+The flow's own final report reads a larger drop on the same layout (7.59% on
+VDD and 4.83% on VSS). It analyses the slow corner at 0.63 V with 228 mW from
 the tool's default switching activity, 3.3 times the workload's power, and
 feeds the grid at the tool's default points rather than at the top's M8
 crossings. It is not the sign-off figure.

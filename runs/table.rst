@@ -142,3 +142,39 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      - no wire touched
      - 48 swaps
+   * - 010 first global route, clock nets on M5 and M6 (stopped in detailed routing)
+     - 0a4e662
+     - global route with repair
+     - -42.2 (global route)
+     - -57.8
+     - +10.0 after 1,253 hold buffers
+     - 0
+     -
+     -
+   * - 010 trial, clock nets on M2 to M7, no repair
+     - 0a4e662 with the clock layers of 262329e
+     - global route
+     - -66.4 (before repair)
+     -
+     -
+     - 0
+     -
+     -
+   * - 010 third full run, clean clone, variant base
+     - 262329e (bench of a319a3f)
+     - route and fill
+     - -17.9
+     - -22.5
+     - +1.6
+     - 0
+     - 0 router markers
+     - 14,102 (107,284 cells)
+   * - 010 third full run, variant eco (threshold swaps), sign-off
+     - as 010 base, 52 swaps
+     - sign-off
+     - +9.3
+     - 0
+     - +1.6
+     - 0
+     - 0 judged markers
+     - 14,102
