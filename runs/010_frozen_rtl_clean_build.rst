@@ -242,3 +242,24 @@ corner (0.63 V) with 228 mW from the tool's default switching activity, fed
 at its default points on the top straps. Sign-off reads 1.22% and 1.05% at
 the workload's 69.42 mW at TT, fed where the top's M8 straps cross the
 block's M7 straps, as the integration notes state.
+
+The README's commands in order
+------------------------------
+
+Each command of the README was run as a new user would, from clean clones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``bash .ci/run`` (``make test``) on a clone of ``43ec83a``
+     - 7 passed, 0 failed, in 32:14 beside the detailed route (21:15 on a
+       clone of ``0a4e662`` beside lighter work)
+   * - ``make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record``
+     - this run: every stage, the ECO, the sign-off above and the own checks
+   * - ``make clock-report`` on the eco database and SPEF
+     - the figures above
+   * - ``make views``, ``make views-check``, ``make views-check-spoiled``,
+       each with ``SIGNOFF_VARIANT=eco``
+     - all three passed, as above

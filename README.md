@@ -64,6 +64,13 @@ and the records only, and later commits change documents and records.
 | coverage | 90% of lines and branches | 98.96% lines, 97.74% branches | runs/010 | a319a3f |
 | mutants | 26 of 30 general, 14 of 20 control | 30 of 30, 19 of 20 | runs/010 | a319a3f |
 
+The planned size of 100,000 cells at two lanes is twice the requirements'
+first estimate of 50,000, since trial synthesis at every lane count gave
+about 100,000 (runs/001). By kind on the routed block (runs/010): 11,585
+scan flops, 12,472 cells of the kinematics unit's coefficient multiplexers
+and control, 11,254 in the register file, 1,309 hold buffers, 2,967 clock
+tree cells, and 67,697 in the rest of the logic.
+
 The block has one level, so flat timing across a hierarchy does not apply.
 The kit has no antenna rules and no LVS deck: the sign-off command traces the
 GDS's metal to the cells' pins instead. The SRAM views are typical only, so
