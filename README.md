@@ -10,10 +10,10 @@ hashes and the obstacle list.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block of runs/010, drawn by the flow's final report
-(OpenROAD, `final_routing` image, scaled to 700 pixels): the tree node macros along the north edge, start tree west and
-goal tree east, the obstacle macro on the west edge, and the empty keep-out in
-the north-east corner.
+The picture is the routed block of runs/010, the flow's final report image
+`final_routing` (OpenROAD) scaled to 700 pixels: the tree node macros along
+the north edge, start tree west and goal tree east, the obstacle macro on the
+west edge, and the empty keep-out in the north-east corner.
 
 ## Status
 
