@@ -263,3 +263,17 @@ Each command of the README was run as a new user would, from clean clones:
    * - ``make views``, ``make views-check``, ``make views-check-spoiled``,
        each with ``SIGNOFF_VARIANT=eco``
      - all three passed, as above
+
+Sign-off compared with the record
+---------------------------------
+
+The same layout, with the committed runs/signoff.csv and the record row off
+the pending list (commit ``81b225a``), seven threads, 37 minutes::
+
+    OPEN  goals        2 of 3 items passed
+            fail bench_validate_cycles: 552 (at most 544) [open: ...]
+    PASS  record       16 of 16 items passed
+    SIGNOFF OPEN cardinal_rrt (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock was not applicable in both runs because the clone had no locked limits
+beside it; CI compares them on every landing.

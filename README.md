@@ -21,7 +21,8 @@ west edge, and the empty keep-out in the north-east corner.
 FF, passes every check except one goal: the throughput figure
 `validate_cycles` is 552 against the specification's 544, after four
 attempts in the RTL. That item stands in `signoff/pending`, so the verdict of
-the sign-off command is SIGNOFF OPEN, not SIGNOFF PASS. Every target of the
+the sign-off command is SIGNOFF OPEN, not SIGNOFF PASS: 27 checks passed,
+goals open (runs/010, the run that compares with the committed record). Every target of the
 layout is met on the routed block: timing with extracted parasitics, slew and
 capacitance, clock port skew, DRC, LVS, routing, static IR drop, and the
 project's own checks. The clk_core skew of 86 ps is over the plan's aim of
@@ -79,7 +80,7 @@ their figures and causes, are listed in `signoff/pending`.
 
 ## Release 1.0
 
-Release 1.0 is commit @RELCOMMIT@. It contains the frozen RTL, the bench
+Release 1.0 is the commit tagged `v1.0`. It contains the frozen RTL, the bench
 and model, the flow with its ECO stage, the sign-off configuration and the
 records of runs/010, whose clean build, sign-off and views it reproduces.
 Its verdict is SIGNOFF OPEN: every check passes and the throughput goal
