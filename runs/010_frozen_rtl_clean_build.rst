@@ -277,3 +277,16 @@ the pending list (commit ``81b225a``), seven threads, 37 minutes::
 
 Lock was not applicable in both runs because the clone had no locked limits
 beside it; CI compares them on every landing.
+
+Release run
+-----------
+
+``signoff run signoff/cardinal_rrt.toml -D variant=eco --release`` on the
+same layout::
+
+    FAIL  goals        2 of 3 items passed
+            fail bench_validate_cycles: 552 (at most 544)
+    PASS  record       16 of 16 items passed
+    SIGNOFF FAIL cardinal_rrt (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+A release allows no open item, so the throughput goal fails it.

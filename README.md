@@ -85,7 +85,8 @@ and model, the flow with its ECO stage, the sign-off configuration and the
 records of runs/010, whose clean build, sign-off and views it reproduces.
 Its verdict is SIGNOFF OPEN: every check passes and the throughput goal
 (552 against 544) is open. `signoff run signoff/cardinal_rrt.toml --release`
-on the same layout gave @RELEASE_RESULT@. The hand-off views (`make views`)
+on the same layout gave SIGNOFF FAIL: 27 passed, and the open throughput goal
+fails, since a release allows nothing open. The hand-off views (`make views`)
 were built from the eco variant of runs/010 and pass their own checks: the
 abstract against the GDS, and the four timing models within 0.002 ps of the
 block's own setup and hold at the same corner and 5.1 ps of its
