@@ -160,7 +160,7 @@ views-check-spoiled:
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 RUN = $(ORFS) PLACED=$(abspath $(PLACED)) run
 
-.PHONY: flow-checks check-scan place-report clock-report early check-floorplan power-sources ci-place
+.PHONY: flow-checks check-scan place-report clock-report clock-tree-report early check-floorplan check-floorplan-spoiled pin-map power-sources ci-place
 
 flow-checks:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=check_layout
@@ -184,13 +184,37 @@ clock-report:
 			RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
 	done
 
+# Where each register's clock arrives, with the trunk, regions, leaves and
+# levels of the tree, and a picture of it (build/clock_tree_CORNER.png).
+CLOCK_CORNER ?= SS
+clock-tree-report:
+	$(ORFS) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) \
+		CLOCK_TREE_CSV=$(CURDIR)/build/clock_tree_$(CLOCK_CORNER).csv run \
+		RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_report_$(CLOCK_CORNER)
+	$(PYTHON_EXE) scripts/clock_tree_picture.py build/clock_tree_$(CLOCK_CORNER).csv build/clock_tree_$(CLOCK_CORNER).png
+
 early:
 	signoff run signoff/cardinal_rrt.toml -D variant=$(FLOW_VARIANT) --early $(PLACED) \
 		--out $(WORK_HOME)/signoff-early/$(FLOW_VARIANT) -j $(NUM_CORES)
 
 check-floorplan:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		SYNTH=$(RESULTS)/1_synth.odb
+		SYNTH=$(RESULTS)/1_synth.odb PIN_MAP=$(PIN_MAP)
+
+# The frozen pin map, written from a floorplan of flow/pin_map.tcl. It is
+# rewritten only when the map is redesigned.
+PIN_MAP = $(CURDIR)/flow/pin_map.csv
+pin-map:
+	$(ORFS) PLACED=$(RESULTS)/2_floorplan.odb PIN_MAP=$(PIN_MAP) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/write_pin_map.tcl RUN_LOG_NAME_STEM=write_pin_map
+
+# The check must fail on a map with one pin a track off.
+check-floorplan-spoiled:
+	mkdir -p $(WORK_HOME)
+	awk -F, -v OFS=, '/^task_data\[0\],/ {$$5 = sprintf("%.3f", $$5 + 0.048); $$7 = sprintf("%.3f", $$7 + 0.048)} {print}' \
+		$(PIN_MAP) > $(WORK_HOME)/pin_map_spoiled.csv
+	! $(MAKE) --no-print-directory check-floorplan PIN_MAP=$(WORK_HOME)/pin_map_spoiled.csv > $(WORK_HOME)/pin_map_spoiled.log 2>&1
+	grep "FAIL task_data\[0\] differs from the pin map" $(WORK_HOME)/pin_map_spoiled.log
 
 # Rewrites the [power] feed points of the sign-off configuration from the grid.
 power-sources: floorplan
@@ -202,6 +226,7 @@ ci-place: global-place
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-spoiled
 	$(MAKE) --no-print-directory check-scan
 
 # SIGN-OFF

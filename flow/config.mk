@@ -71,6 +71,9 @@ export SYNC_MODULES = rrt_sync
 
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# Every signal pin has a fixed place from the pin map, so the flow runs no pin
+# placer and later layouts keep the map.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pin_map.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -79,8 +82,6 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_pins.tcl
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # Standard cells fill about 41% of the core left free by the macros and the
 # keep-out after placement. A target a little above that spreads them over the
 # whole core instead of packing the centre.
@@ -121,7 +122,6 @@ RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(RESULTS)/1_synth.odb: $(FLOW_DIR)/stage_end.tcl $(FLOW_DIR)/cardinal_rrt_common.sdc
 $(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/flow_util.tcl
-$(RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/stage_end.tcl
 $(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(addprefix $(PROJECT_DIR)/scripts/,scan_stitch.tcl scan_util.tcl check_scan_chains.tcl)
 $(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(addprefix $(FLOW_DIR)/,clock_util.tcl clock_gate_balance.tcl) $(addprefix $(PROJECT_DIR)/scripts/,scan_reorder.tcl scan_util.tcl)

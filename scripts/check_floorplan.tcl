@@ -163,6 +163,42 @@ foreach bterm [$block getBTerms] {
 }
 if {!$misplaced} { pass "$pins signal pins on their planned edges" }
 
+# FROZEN PIN MAP
+# Every signal pin keeps the edge, layer and shape of the committed map.
+source $::env(PROJECT_DIR)/scripts/pin_util.tcl
+set map_file $::env(PIN_MAP)
+set frozen [dict create]
+set stream [open $map_file]
+while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || [string match pin,* $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 7} {
+        fail "pin map line not understood: '$line'"
+        continue
+    }
+    dict lappend frozen [lindex $fields 0] [lrange $fields 1 end]
+}
+close $stream
+set layout [dict create]
+foreach row [pin_rows $block] {
+    dict lappend layout [lindex $row 0] [lrange $row 1 end]
+}
+set moved 0
+foreach name [lsort -unique [concat [dict keys $frozen] [dict keys $layout]]] {
+    set want [expr {[dict exists $frozen $name] ? [dict get $frozen $name] : "no pin"}]
+    set have [expr {[dict exists $layout $name] ? [dict get $layout $name] : "no pin"}]
+    if {$want ne $have} {
+        if {[incr moved] <= 10} { fail "$name differs from the pin map: map {$want}, layout {$have}" }
+    }
+}
+if {[dict size $frozen] == 0} {
+    fail "pin map $map_file holds no pin"
+} elseif {$moved} {
+    fail "$moved pins differ from the pin map"
+} else {
+    pass "[dict size $frozen] signal pins match the frozen pin map in edge, layer and shape"
+}
+
 # MACROS
 set before $failures
 set nodes {}
