@@ -269,7 +269,7 @@ clean-flow:
 # VERIFICATION
 SIGNOFF_OUT = build/signoff
 
-.PHONY: lock model-test bench function units test
+.PHONY: lock model-test bench function units test proof-check-done
 
 lock:
 	signoff lock
@@ -292,6 +292,13 @@ units:
 	bash tests/nn/run.sh
 	bash tests/units/run.sh
 
+# The default draw's control survivor (the collision unit's done flag set at
+# reset) changes no output: a k-induction proof of the collision unit and the
+# sequencer against their mutated copies, which also fails as it must on done
+# held high outside reset.
+proof-check-done:
+	sby -f -j 2 --prefix $(SIGNOFF_OUT)/proofs/check_done tests/check_done_reset.sby
+
 # What CI runs: every check that needs no routed layout, side by side on 15
 # cores (8 threads for the flow, 4 for the bench and one for each unit bench).
 test:
@@ -301,6 +308,7 @@ test:
 		unit_fk "CASES=60 sh tests/fk/run.sh" \
 		unit_nn "bash tests/nn/run.sh" \
 		unit_port "bash tests/units/run.sh" \
+		proof_done "$(MAKE) --no-print-directory proof-check-done" \
 		function "$(MAKE) --no-print-directory function NUM_CORES=4" \
 		placement "$(MAKE) --no-print-directory ci-place NUM_CORES=8"
 

@@ -519,6 +519,59 @@ over ``clk_core``, so no chain mixes clocks. Chains are stitched by location
 after global placement, and no chain ends on a synchronizer's first stage.
 Each clock gate's test enable is ``scan_enable``.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` pin sits at the middle of the south edge. Its tree drives
+the register clock pins directly or through the clock gates, and the seven
+SRAM clock pins from an earlier branch. The tree must meet these figures at
+the registers on the routed block with extracted wires, at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean insertion delay
+     - at most 360 ps
+     - at most 270 ps
+     - at most 220 ps
+   * - skew (latest minus earliest register)
+     - at most 30 ps
+     - at most 30 ps
+     - at most 30 ps
+   * - SRAM clock lead over the register mean
+     - 50 to 80 ps
+     - 40 to 60 ps
+     - 30 to 50 ps
+
+We derive them as follows.
+
+* Setup at SS. A register-to-register path pays the 28 ps setup
+  uncertainty, the skew between its two registers, and 10% of the part of the
+  tree that the two do not share, from the 5% late and early derates. We give
+  the clock 10% of the 938 ps period (94 ps). With 30 ps of skew, 36 ps are
+  left for the derates, so the unshared tree may reach 360 ps. The mean
+  insertion delay is held to that, which leaves the trunk that every register
+  shares as margin.
+* TT and FF. The insertion limits are the SS limit scaled by the ratios of
+  mean insertion delay between the corners on the first routed layout (0.75
+  at TT and 0.61 at FF). The skew limit does not scale, because wire delay,
+  which is the same at every corner, makes up most of it. At FF the hold
+  charge on a path between distant registers is then 8 ps of uncertainty,
+  30 ps of skew and about 22 ps of derates. The hold repair pays for it on
+  paths shorter than that.
+* SRAM lead. The macros' input hold is 50 ps at every corner. Data from a
+  register reaches a macro input no sooner than its clock-to-output delay,
+  about 25 ps at FF, so with 8 ps of uncertainty the macro clock must come
+  about 35 ps ahead of the register mean at FF for the inputs to meet hold
+  without buffers. Every picosecond of lead is taken from the setup of the
+  same inputs, so it stays below 50 ps. The flow aims at 40 ps at FF. The
+  lead grows with the insertion delay at the slower corners, to about 1.2
+  times at TT and 1.6 times at SS.
+
 Floorplan
 ---------
 

@@ -64,21 +64,4 @@ dict for {gate entry} $best_net {
 lassign [gate_offsets] free_mean offsets
 report_gate_offsets result $free_mean $offsets
 
-# Tree buffers that fed only moved gates
-set removed 0
-set again 1
-while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            incr removed
-            set again 1
-        }
-    }
-}
-puts "GATE_BALANCE removed $removed clock buffers left without loads"
+remove_unloaded_clock_buffers

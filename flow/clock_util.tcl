@@ -52,8 +52,8 @@ proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} 
 }
 
 # CLOCK GATES
-proc clock_gate_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
+proc clock_gate_of {inst {pin CLK}} {
+    set net [[$inst findITerm $pin] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -88,3 +88,25 @@ proc mean_of {values} {
     return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
+
+# Tree buffers left without loads after a move, and the buffers above them
+proc remove_unloaded_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+            if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set again 1
+            }
+        }
+    }
+    puts "CLOCK_TREE removed $removed clock buffers left without loads"
+}

@@ -99,8 +99,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/stage_end.tcl
 # CLOCK TREE
 # The registers behind the 107 clock gates sit two levels below their gate,
 # against seven for the free register tree, so the tree builder has to
-# balance levels across the gates.
+# balance levels across the gates. About 11,500 registers share some
+# 33,000 um2 of free core (0.35 per um2), so a leaf of 12 registers spans
+# about 6 x 6 um, and a diameter of 20 um keeps the leaf nets short where the
+# registers thin out beside the macros.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx12_ASAP7_75t_L \
+	-sink_clustering_size 12 -sink_clustering_max_diameter 20 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -124,5 +128,5 @@ $(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_
 $(RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/stage_end.tcl
 $(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(addprefix $(PROJECT_DIR)/scripts/,scan_stitch.tcl scan_util.tcl check_scan_chains.tcl)
-$(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(addprefix $(FLOW_DIR)/,clock_util.tcl clock_gate_balance.tcl) $(addprefix $(PROJECT_DIR)/scripts/,scan_reorder.tcl scan_util.tcl)
+$(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(addprefix $(FLOW_DIR)/,clock_util.tcl clock_gate_balance.tcl clock_leaf_balance.tcl) $(addprefix $(PROJECT_DIR)/scripts/,scan_reorder.tcl scan_util.tcl)
 $(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -40,7 +40,7 @@ foreach pass {1 2} {
         set inst [$block findInst $inst_name]
         set pin_box [[$inst findITerm clk] getBBox]
         set target [expr {$mean_fast - $lead - [dict get $branch_ps $inst_name]}]
-        set best [best_tree_net $root_name $pin_box $target]
+        set best [best_tree_net $root_name $pin_box $target fast 0.1]
         if {$best eq ""} {
             utl::error FLW 920 "No clock buffer net found for $inst_name"
         }
@@ -74,6 +74,10 @@ foreach pass {1 2} {
         dict set branch_ps $inst_name [expr {[latency_ps $inst_name/clk fast] - [dict get $driver_ps $inst_name]}]
     }
 }
+
+# The leaves are balanced last, on the loads that the gates and SRAM branches
+# leave on the tree.
+source $::env(FLOW_DIR)/clock_leaf_balance.tcl
 
 # CLOCKED TIMING BEFORE REPAIR
 report_checks -path_delay max -scenes slow -format full_clock_expanded
