@@ -77,35 +77,80 @@ The outline is fixed: a die of 226.044 x 181.710 um around a core of
 221.724 x 177.390 um, with a 2.160 um margin on every side. The frozen RTL
 fills 53.67% of the core after synthesis (106,688 cells).
 
+Every signal pin has a fixed place from the pin map (``flow/pin_map.tcl``),
+and the committed map ``flow/pin_map.csv`` holds each pin's edge, layer and
+shape. The floorplan check fails on any layout whose pins differ from it. The
+map changed from release 1.0, whose pins the flow placed anew in every
+layout, and is fixed from release 1.1 on. Pins are 0.024 um wide and reach
+0.240 um into the die, centred on M4 tracks on the west and east edges and on
+M5 tracks on the south edge. Bus bits are 0.384 um (eight tracks) apart in
+ascending bit order. Positions are pin centres in um along the edge from the
+south-west corner.
+
 .. list-table::
    :header-rows: 1
 
    * - edge
      - layer
-     - pins (centres in um along the edge, from the south-west corner)
+     - pins
+     - positions (um)
    * - west
      - M4
-     - ``obs_data`` at 47.5 to 79.3, ``obs_ready`` at 79.0, ``obs_valid`` at
-       99.3, ``task_data``, ``task_ready``, ``task_valid`` at 121.7 to 134.1
+     - ``obs_valid``, ``obs_ready``, ``obs_data[0]`` to ``obs_data[63]``
+     - 22.812 to 47.772
+   * - west
+     - M4
+     - ``task_valid``, ``task_ready``, ``task_data[0]`` to ``task_data[127]``
+     - 79.980 to 129.516
    * - east
      - M4
-     - ``path_data``, ``path_ready``, ``path_valid`` at 72.2 to 95.2
+     - ``path_valid``, ``path_ready``, ``path_data[0]`` to ``path_data[127]``
+     - 99.996 to 149.532
    * - south
      - M5
-     - ``clk_core`` at 2.3, ``clk_reg`` at 7.8, ``scan_in`` at 0.9 to 1.6,
-       ``scan_enable`` at 2.8, ``reg_*`` at 0.7 to 25.0, ``rst_core_n`` at
-       23.7, ``rst_reg_n`` at 25.1, ``scan_mode`` at 25.2, ``done_irq`` at
-       75.2, ``scan_out`` at 87.1 to 180.6
+     - ``rst_reg_n``
+     - 27.996
+   * - south
+     - M5
+     - ``clk_reg``
+     - 30.012
+   * - south
+     - M5
+     - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``reg_addr[11]``,
+       ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - 31.980 to 49.260
+   * - south
+     - M5
+     - ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - 49.980 to 62.268
+   * - south
+     - M5
+     - ``clk_core``
+     - 113.004
+   * - south
+     - M5
+     - ``rst_core_n``
+     - 115.980
+   * - south
+     - M5
+     - ``done_irq``
+     - 139.980
+   * - south
+     - M5
+     - ``scan_enable``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``
+     - 150.012 to 156.540
    * - north
      - none
      - no pin
+     -
    * - supply
      - M7
-     - 21 ``VDD`` and 21 ``VSS`` straps, vertical, over the whole height,
-       from x = 4.16 to 221.25
+     - 21 ``VDD`` and 21 ``VSS`` straps, vertical, over the whole height
+     - 4.16 to 221.25
 
-The positions are those of the layout of runs/010. The flow places the pins
-on their edges, so a new layout can move them along the edge.
+No other pin lies within 1.9 um (40 M5 tracks) of a clock pin: the nearest
+are 1.968 um from ``clk_reg`` and 2.976 um from ``clk_core``.
 
 Keep-out
 --------

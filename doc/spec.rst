@@ -579,7 +579,9 @@ The die is one level with the pins of the plan's edges: task and obstacle on
 the west, path on the east, and the register port, interrupt, clocks, resets
 and scan on the south. A 20 x 20 um keep-out at the north-east corner holds no
 rows, cells or M1 to M5 wiring, for the top's thermal sensor and process
-monitor.
+monitor. Every pin has a fixed position, listed in the integration
+notes (*Cardinal-RRT integration notes*, Outline and pins), and the
+floorplan check holds every layout to it.
 
 Sizes
 ~~~~~
