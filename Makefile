@@ -117,24 +117,22 @@ views-write-%:
 
 # VIEW CHECKS
 # The abstract against the GDS, and each timing model against OpenSTA's timing
-# of the hand-off netlist, SPEF and SDC at the model's corner and mode.
+# of the hand-off netlist, SPEF and SDC at the model's corner and mode, with
+# the SDC's derates in force.
 VIEWS_CHECKED = $(CURDIR)/build/views-check
 # The platform's libraries of each corner, as the flow names them
 libraries = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 LIBERTY_ss = $(call libraries,WC_NLDM_LIB_FILES) $(call libraries,ADDITIONAL_LIBS)
 LIBERTY_ff = $(call libraries,BC_NLDM_LIB_FILES) $(call libraries,ADDITIONAL_LIBS)
-# Setup and hold come out of the same timer on the same paths on both sides,
-# so they may differ by rounding only. A clock-to-output delay of the model is
-# its driver's table at the lumped load, where the block's port wire shields
-# part of the load: the model is 6.9 ps early at SS and 8.8 ps at FF on
-# done_irq, the longest port wire, in the 225.720 um layout. 10 ps covers that
-# and is a fifth of the 50 ps error that the spoiled model must show.
+# The optimism allowed to an arc. The model's output tables hold the derated
+# block at their own loads, and the SDC's 5 fF lies between two of them, so
+# this covers the interpolation.
 LIBERTY_TOLERANCE_PS = 1
-OUTPUT_TOLERANCE_PS = 10
 CHECK_LIBERTY = $(PYTHON_EXE) scripts/check_liberty.py $(VIEWS)/cardinal_rrt_$(1)_$(2).lib --tolerance $(LIBERTY_TOLERANCE_PS) \
-	--output-tolerance $(OUTPUT_TOLERANCE_PS) --threads $(NUM_CORES) --work $(VIEWS_CHECKED) \
+	--threads $(NUM_CORES) --work $(VIEWS_CHECKED) \
 	--netlist $(VIEWS)/cardinal_rrt.v --spef $(VIEWS)/cardinal_rrt_$(2).spef --sdc $(VIEWS)/cardinal_rrt_$(1).sdc \
 	--liberty $(LIBERTY_$(2))
+LIBERTY_SPOILS = setup hold output min_output
 
 views-check:
 	mkdir -p $(VIEWS_CHECKED)
@@ -148,12 +146,22 @@ views-check-%:
 
 # Each check must fail on a spoiled copy of its view: the abstract with an
 # obstruction over the keep-out or a pin moved, the slow functional model with
-# a setup constraint 50 ps off.
+# one arc 50 ps optimistic (a setup or hold constraint lower, the latest
+# clock-to-output earlier, the earliest later). The model check passes on a
+# spoiled copy only when it fails that arc, and the abstract check must print
+# its own FAIL line, so a check that cannot run is never taken for a caught
+# spoil.
 views-check-spoiled:
 	mkdir -p $(VIEWS_CHECKED)
-	! $(PYTHON_EXE) scripts/check_lef.py --spoil keepout $(VIEWS)/cardinal_rrt.lef $(VIEWS)/cardinal_rrt.gds
-	! $(PYTHON_EXE) scripts/check_lef.py --spoil pin $(VIEWS)/cardinal_rrt.lef $(VIEWS)/cardinal_rrt.gds
-	! $(call CHECK_LIBERTY,func,ss) --spoil
+	for spoil in keepout pin; do \
+		! $(PYTHON_EXE) scripts/check_lef.py --spoil $$spoil $(VIEWS)/cardinal_rrt.lef $(VIEWS)/cardinal_rrt.gds \
+			> $(VIEWS_CHECKED)/lef_spoil_$$spoil.log 2>&1 || exit 1; \
+		grep '^check_lef: FAIL' $(VIEWS_CHECKED)/lef_spoil_$$spoil.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory -k -j2 -O $(foreach spoil,$(LIBERTY_SPOILS),views-spoil-$(spoil))
+
+views-spoil-%:
+	$(call CHECK_LIBERTY,func,ss) --spoil $*
 
 # FLOW CHECKS
 # Each runs in the flow's own environment on the database that PLACED names.

@@ -43,11 +43,28 @@ than the pins.
 Each timing model is written in a session that loads only its own corner and
 mode, with the clock tree built, from our constraints without a driving cell
 or a load on the ports, so that the top's own drivers and loads are not
-counted twice. ``write_timing_model`` leaves out the derates of our
-constraints (5% early and late, 10% on the SRAM macros): the top applies its
-own, and the models' setup, hold and clock-to-output figures are the block's
-at the corner without them. The SRAM macros have typical views only, so every
-timing figure that passes through them is an estimate.
+counted twice. ``write_timing_model`` ignores ``set_timing_derate`` and gives
+each output one arc for both its latest and its earliest arrival. The same
+session therefore times every port of the block with our derates (5% early
+and late, 10% on the SRAM macros) and moves the model to that timing:
+
+* Every setup and hold constraint is raised to the block's derated figure.
+* Every clock-to-output table takes, at each of its loads, the block's latest
+  derated arrival with that load on the port, less the output pin's own
+  capacitance (the port wire), where that is later than the table.
+* A copy of each output arc, marked ``sdf_cond : "early"``, holds the
+  earliest derated arrival at the same loads.
+
+The comment at the head of each file says how it was made. The arcs carry our
+derates, so a top that derates every cell must set the derate of the
+``cardinal_rrt`` library cell back to 1.0 (``set_timing_derate -cell_delay``
+with ``-early 1.0`` and ``-late 1.0``), or the block's clock-to-output delays
+are derated twice. OpenSTA keeps the two output arcs apart only because of
+the condition, and it takes the later one for setup and the earlier one for
+hold. A tool that merges arcs between the same pins would time hold with the
+latest arrival, which is optimistic. The clock tree arcs keep the block's
+insertion delay without derates. The SRAM macros have typical views only, so
+every timing figure that passes through them is an estimate.
 
 The constraints are those of the timing models as read in the slow session of
 each mode, written out with every value resolved: each port delay names the
@@ -60,15 +77,40 @@ names.
 outline, every pin's layer and shape against the GDS pin shapes and labels
 (supply straps by their connection to the labelled one), no obstruction over
 the keep-out on M1 to M5 and none over a pin, and every drawn shape under the
-abstract. Each model is compared with OpenSTA's timing of the netlist, SPEF
-and constraints at its corner and mode, the model itself timed as an instance
-with the same clocks and loads. Setup and hold must agree within 1 ps, and do
-to 0.001 ps. Clock-to-output delays must agree within 10 ps: a model's output
-table is its driver's at the lumped load, and the resistance of a long port
-wire shields part of the top's load from the driver, which puts the model
-early, by 8.8 ps at FF on ``done_irq`` in the layout checked so far.
-Against the block timed with our derates, the models are up to 48 ps
-optimistic; the top's derates must cover the block's paths as well as its own.
+abstract.
+
+Each model is compared with OpenSTA's timing of the netlist, SPEF and
+constraints at its corner and mode with our derates in force, the model
+itself timed without derates as an instance with the same clocks and loads.
+No setup or hold constraint and no latest clock-to-output of a model may be
+more than 1 ps below the block's, and no earliest clock-to-output more than
+1 ps above it. Pessimism is allowed, and the check states the largest
+difference in each direction for every model. The tables hold the block's
+timing exactly at their own loads and the 5 fF of our constraints falls
+between two of them, so what remains is the interpolation. On a trial layout
+(base variant after clock tree synthesis, wires estimated from placement) the
+functional and shift models gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - most optimistic, SS / FF
+     - most pessimistic, SS / FF
+   * - setup and hold
+     - 0.001 / 0.001 ps
+     - 0.001 / 0.001 ps
+   * - latest clock-to-output
+     - 0.59 / 0.14 ps (``path_data[110]``, ``path_data[62]``)
+     - 0.01 / 0.02 ps
+   * - earliest clock-to-output
+     - 0.02 / 0.01 ps
+     - 0.53 / 0.13 ps (``path_data[110]``, ``path_data[62]``)
+
+With 20 fF on every output the slow functional model is at most 0.35 ps
+optimistic, and with 60 fF 1.04 ps, between the table's 46 and 92 fF. A top
+that loads an output far beyond 5 fF should allow about 1 ps for the
+interpolation. The routed layout has not been checked yet.
 
 Outline and pins
 ----------------
@@ -331,7 +373,8 @@ Rebuilding the views
 
 ``make views`` writes every view of the variant that sign-off names
 (``SIGNOFF_VARIANT``), or of the database given in ``VIEWS_DB``,
-``VIEWS_SPEF`` and ``VIEWS_GDS``, in about four minutes. ``make
+``VIEWS_SPEF`` and ``VIEWS_GDS``, in about a quarter of an hour, most of it
+measuring the block's derated port timing for the models. ``make
 views-check`` compares them with the layout and with the block's timing,
 and ``make views-check-spoiled`` shows both checks failing on spoiled
 copies.

@@ -39,17 +39,22 @@ foreach clock {clk_core clk_reg} {
 
 # PARASITICS
 # Parasitics go in before the constraints. An estimate made after set_load
-# counts the port load into the port's wire as well (5 fF more on done_irq).
+# counts the port load into the port's wire as well (5 fF more on done_irq),
+# so the estimate is made once, before any load, and read back as SPEF.
 proc read_parasitics {} {
-    global corner
+    global corner estimate
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         if {![file exists $::env(SPEF)]} {
             utl::error FLW 944 "no parasitics '$::env(SPEF)'"
         }
         read_spef $::env(SPEF)
+    } elseif {[info exists estimate]} {
+        read_spef $estimate
     } else {
         source $::env(LAYER_PARASITICS_FILE)
-        estimate_parasitics -global_routing
+        file mkdir $::env(OBJECTS_DIR)
+        set estimate $::env(OBJECTS_DIR)/views_${corner}_estimate.spef
+        estimate_parasitics -global_routing -spef_file $estimate
         puts "VIEWS corner=$corner parasitics=estimated: no SPEF given, the timing model is for testing only"
     }
 }
@@ -84,8 +89,214 @@ set_load 0 [all_outputs]
 read_parasitics
 
 # TIMING MODEL
+# write_timing_model ignores set_timing_derate, and it gives each output a
+# single arc that serves the latest and the earliest arrival alike. Its model
+# goes to a scratch file, and every arc is then moved to the block's own
+# derated timing of the port.
 set model $views/cardinal_rrt_${mode}_$corner.lib
-write_timing_model -library_name cardinal_rrt_${mode}_$corner -cell_name cardinal_rrt $model
+set scratch $views/cardinal_rrt_${mode}_${corner}_underated.lib
+write_timing_model -library_name cardinal_rrt_${mode}_$corner -cell_name cardinal_rrt $scratch
+set stream [open $scratch]
+set lines [split [read $stream] \n]
+close $stream
+file delete $scratch
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] [get_name $clock]
+    }
+}
+
+# DERATED SETUP AND HOLD
+# Counted as the model check counts them: the data delay from the port less
+# the capture clock's latency, plus the register's setup or hold time.
+set derated {}
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[dict exists $clock_ports $name]} continue
+    foreach edge {rise fall} {
+        foreach path_end [find_timing_paths -${edge}_from $port -path_delay min_max \
+                              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set clock [$path_end target_clk]
+            if {$clock eq "NULL" || [$path_end is_unconstrained]} continue
+            set path [$path_end path]
+            set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+            set latency [$path_end target_clk_delay]
+            if {[$path_end min_max] eq "max"} {
+                set key [list setup $name [get_name $clock] $edge]
+                set value [expr {($delay - $latency + [$path_end margin]) * 1e12}]
+            } else {
+                set key [list hold $name [get_name $clock] $edge]
+                set value [expr {($latency - $delay + [$path_end margin]) * 1e12}]
+            }
+            if {![dict exists $derated $key] || $value > [dict get $derated $key]} {
+                dict set derated $key $value
+            }
+        }
+    }
+}
+
+# OUTPUT LOADS
+# The top's load reaches the model's table index with the output pin's own
+# capacitance (the port wire) added, so the block is timed at each index less
+# that capacitance.
+set capacitance {}
+set loads {}
+set direction ""
+foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {^\s*direction : (\w+);} $line -> direction
+    if {$direction ne "output"} continue
+    if {[regexp {^\s*capacitance : ([-0-9.]+);} $line -> value]} {
+        dict set capacitance $pin $value
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> values]} {
+        foreach value [split $values ,] {
+            dict set loads [string trim $value] 1
+        }
+    }
+}
+
+# DERATED CLOCK-TO-OUTPUT
+# Timed first with no load beyond the pin's own, as the model was written,
+# then at each table index. The parasitics are read again after each change of
+# load, or the timer goes on with the old load (no change at all from 0 to
+# 5 fF on path_data[71]).
+proc time_outputs {names load} {
+    global derated
+    foreach name $names {
+        foreach clock [all_clocks] {
+            foreach edge {rise fall} {
+                foreach side {max min} {
+                    foreach path_end [find_timing_paths -from $clock -${edge}_to [get_ports $name] -path_delay $side \
+                                          -group_path_count 100000 -endpoint_path_count 1] {
+                        if {[$path_end is_unconstrained]} continue
+                        set key [list $side $name [get_name $clock] $edge $load]
+                        set arrival [expr {[[$path_end path] arrival] * 1e12}]
+                        if {[dict exists $derated $key]} {
+                            set arrival [tcl::mathfunc::$side $arrival [dict get $derated $key]]
+                        }
+                        dict set derated $key $arrival
+                    }
+                }
+            }
+        }
+    }
+}
+
+time_outputs [dict keys $capacitance] own
+foreach load [lsort -real [dict keys $loads]] {
+    set timed [dict filter $capacitance script {name pin_capacitance} {expr {$load >= $pin_capacitance}}]
+    if {[dict size $timed] == 0} continue
+    dict for {name pin_capacitance} $timed {
+        set_load [expr {$load - $pin_capacitance}] [get_ports $name]
+    }
+    read_parasitics
+    time_outputs [dict keys $timed] $load
+}
+
+# MOVED ARCS
+# Setup, hold and the latest clock-to-output move up to the derated block
+# where they are below it. The earliest clock-to-output is a copy of the
+# output's arc with the block's derated earliest arrival in its tables. An
+# index below the pin's own capacitance is out of the top's reach. It takes the
+# line from the pin's own capacitance to the first index above, so that the
+# table interpolates between the two timed points.
+proc move_arcs {pin group side} {
+    global clock_ports derated capacitance
+    regexp {related_pin : "([^"]+)"} [join $group] -> related
+    regexp {timing_type : (\w+);} [join $group] -> type
+    switch -- $type {
+        min_clock_tree_path - max_clock_tree_path { return $group }
+        setup_rising - recovery_rising { set check setup }
+        hold_rising - removal_rising { set check hold }
+        rising_edge { set check $side }
+        default { utl::error FLW 947 "$pin has a $type arc, which the model cannot take derated" }
+    }
+    set clock [dict get $clock_ports $related]
+    set moved {}
+    set table ""
+    foreach line $group {
+        if {[regexp {^\s*(?:cell_)?(rise|fall)(?:_constraint)?\(} $line -> edge]} {
+            set table $edge
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set table ""
+        } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> values]} {
+            set index [lmap value [split $values ,] {string trim $value}]
+        } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values]} {
+            set values [split $values ,]
+            if {$check in {setup hold}} {
+                set key [list $check $pin $clock $table]
+                if {![dict exists $derated $key]} {
+                    utl::error FLW 948 "no derated $check time of $pin against $clock ($table) for the model's arc"
+                }
+                set values [list [expr {max([lindex $values 0], [dict get $derated $key])}]]
+            } else {
+                set own [dict get $capacitance $pin]
+                set targets {}
+                foreach load [concat own $index] value [concat 0 $values] {
+                    set key [list $check $pin $clock $table $load]
+                    if {$load ne "own" && $load < $own} {
+                        lappend targets ""
+                    } elseif {![dict exists $derated $key]} {
+                        utl::error FLW 948 "no derated $check clock-to-output of $pin from $clock ($table) at load $load"
+                    } elseif {$load eq "own"} {
+                        set bare [dict get $derated $key]
+                    } elseif {$check eq "max"} {
+                        lappend targets [expr {max($value, [dict get $derated $key])}]
+                    } else {
+                        lappend targets [dict get $derated $key]
+                    }
+                }
+                set first [lsearch -not -exact $targets ""]
+                if {$first < 0} {
+                    utl::error FLW 949 "$pin has no table index above its own capacitance"
+                }
+                set slope [expr {([lindex $targets $first] - $bare) / ([lindex $index $first] - $own)}]
+                set values [lmap load $index target $targets {
+                    expr {$target eq "" ? $bare + $slope * ($load - $own) : $target}
+                }]
+            }
+            set line "${indent}values(\"[join [lmap value $values {format %.5f $value}] ,]\");"
+        }
+        lappend moved $line
+        if {$check eq "min" && [regexp {^(\s*)timing_type :} $line -> indent]} {
+            # OpenSTA keeps one of two arcs with the same pins and type unless a
+            # condition tells them apart. With both kept it times the latest
+            # arrival over both and the earliest over both.
+            lappend moved "${indent}sdf_cond : \"early\";"
+        }
+    }
+    return $moved
+}
+
+set text {}
+set depth 0
+foreach line $lines {
+    if {$depth == 0} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {![regexp {^\s*timing\(\)} $line]} {
+            lappend text $line
+            continue
+        }
+        set group {}
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+        lappend text {*}[move_arcs $pin $group max]
+        if {[regexp {timing_type : rising_edge;} [join $group]]} {
+            lappend text {*}[move_arcs $pin $group min]
+        }
+    }
+}
+set note "Arcs moved to the block's port timing with the SDC's derates (set_timing_derate), measured per port in the session that wrote the model; each output has a second arc, sdf_cond early, for the earliest clock-to-output."
+if {![regsub {(\n\s*comment\s*:\s*)""} [join $text \n] "\\1\"$note\"" text]} {
+    utl::error FLW 951 "[file tail $model] has no comment line to take the note"
+}
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
 
 # MODEL CHECK
 set stream [open $model]
