@@ -63,6 +63,10 @@ ECO_HOLD_MARGIN_PS = 5
 # 'swap' changes only threshold voltages and keeps every wire; 'reroute' also
 # buffers, resizes and routes the touched nets again.
 ECO_MODE ?= swap
+# An endpoint that the ECO leaves under zero slack is named in its log and
+# does not stop the rule, because sign-off judges the outputs. The
+# ECO_LEFT_FAILING summary is printed again at the end.
+ECO_LOG = $(WORK_HOME)/logs/asap7/cardinal_rrt/$(FLOW_VARIANT)/eco.log
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -77,6 +81,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_swap.tc
 	fi
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory orfs-do-6_report orfs-do-gds FLOW_VARIANT=$(ECO_VARIANT)
+	grep '^ECO_LEFT_FAILING' $(ECO_LOG) || true
 
 # Any ORFS target, for a restart from one stage (make orfs-do-5_2_route).
 orfs-%:

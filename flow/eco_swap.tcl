@@ -27,18 +27,20 @@ while {[gets $stream line] >= 0} {
     if {$inst eq "NULL" || $new eq "NULL" || [[$inst getMaster] getName] ne $old_name} {
         error "swap '$line' does not match the database"
     }
+    if {[regsub {_(L|R|SL)$} $old_name {}] ne [regsub {_(L|R|SL)$} $new_name {}]} {
+        error "$old_name and $new_name are not flavours of one cell"
+    }
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] || [pin_shapes $old] ne [pin_shapes $new]} {
         error "$old_name and $new_name differ in size or pins"
     }
-    set wires {}
+    set wired {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { lappend wires [$net getWire] }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend wired $net }
     }
     $inst swapMaster $new
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+    foreach net $wired {
+        if {[$net getWire] eq "NULL"} {
             error "[$net getName] lost its wire at the swap of $name"
         }
     }
