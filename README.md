@@ -17,80 +17,44 @@ west edge, and the empty keep-out in the north-east corner.
 
 ## Status
 
-**The block is not signed off.** Its whole sign-off, both modes at SS, TT and
-FF, passes every check except one goal: the throughput figure
-`validate_cycles` is 552 against the specification's 544, after four
-attempts in the RTL. That item stands in `signoff/pending`, so the verdict of
-the sign-off command is SIGNOFF OPEN, not SIGNOFF PASS: 27 checks passed,
-goals open (runs/010, the run that compares with the committed record). Every target of the
-layout is met on the routed block: timing with extracted parasitics, slew and
-capacitance, clock port skew, DRC, LVS, routing, static IR drop, and the
-project's own checks. The clk_core skew of 86 ps is over the plan's aim of
-30 ps, an aim that no sign-off check holds, and is listed as well.
+**The block is not signed off.** The sign-off command's verdict is SIGNOFF
+OPEN: every check passes and the throughput goal `validate_cycles` is open
+(552 against the specification's 544, after four attempts in the RTL).
 
-**RTL freeze.** The RTL is frozen at commit `bf4b654`, which prepares the
-next extend during a check (563 to 552 cycles). Later RTL changes need a
-reason from a report, a review or a failing test.
+**Latest build.** A clean clone of commit `00f46b2` built with
+`make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`
+(212 minutes). The clone took commit `48f9067` during detailed routing,
+before its ECO stage. That commit changes the ECO stage, the view scripts
+and documents only, so every stage ran once with the inputs of `48f9067`.
+Its recording sign-off gave SIGNOFF OPEN, 26 checks passed, goals open
+(record not applicable in a recording run), and the project's own checks
+passed. The ECO log gives setup +2.945 ps at SS and hold -2.054 ps at FF
+before the ECO, then one setup swap and 20 hold swaps, and setup +14.048 ps
+and hold +5.099 ps after it, with no endpoint left under its margin.
+Detailed routing laid 719,385 um of wire.
 
-**Outline.** The outline is fixed in the floorplan: die 226.044 x 181.710 um,
-core 221.724 x 177.390 um, and the floorplan check fails on any other. The
-frozen RTL fills 53.67% of that core after synthesis (106,688 cells).
+**Not yet done on that layout:** the sign-off run that compares with the new
+record, the release run, the views and their checks, and the clock report
+of the routed block. Release 1.1 is therefore not named yet. The clock
+tree's skew at the tree stage is 42.6 ps at SS against the specification's
+30 ps (runs/012) and stays in `signoff/pending`.
 
-The figures below come from runs/010: a clean clone built with
-`make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`. Its
-flow inputs are those of commit `262329e`; the commits after it up to
-`a319a3f`, which the clone took before its sign-off, change the bench cases
-and the records only, and later commits change documents and records.
+**RTL freeze.** The RTL is frozen at commit `bf4b654`.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| core clock, setup at SS | 938 ps, 5% OCV, 28 ps uncertainty | +9.3 ps (`u_sequencer/state[1]` to `occupied_start[51]`); TT +128 ps, FF +181 ps; -17.9 ps before the threshold-swap ECO (52 cells) | runs/010 | 262329e |
-| hold at SS, TT, FF | met, 8 ps uncertainty | +5.4 ps SS, +3.3 ps TT, +1.6 ps FF (scan inputs) | runs/010 | 262329e |
-| shift mode | both clocks at 5.0 ns | setup +174 ps at SS; hold as in the functional mode | runs/010 | 262329e |
-| slew, capacitance | Liberty limits | 0 pins over; worst slew 298 ps at SS against 320 | runs/010 | 262329e |
-| clock port skew | 46.9 ps at the port registers | 17.0 ps at SS, 12.8 ps at TT, 10.5 ps at FF; clock-pin slew 45.7 ps against 60 | runs/010 | 262329e |
-| DRC, LVS, routing | clean | 258 rules run, 0 judged markers (28,807 in 16 rules that stock blocks break too, not judged); LVS traced clean; 0 router markers, opens or shorts | runs/010 | 262329e |
-| static IR drop | within 2% per rail, at the workload's power | 1.22% on VDD, 1.05% on VSS | runs/010 | 262329e |
-| power at TT on the workload | reported | 69.42 mW | runs/010 | 262329e |
-| clock tree | plan's aim 30 ps skew | clk_core 86 ps at SS, 75 at TT, 70 at FF (extracted); clk_reg 3 ps | runs/010 | 262329e |
-| macro input hold (review W1) | 50 ps, met by skew | SRAM clocks lead the register mean by 25 to 42 ps at FF; sign-off hold clean | runs/010 | 262329e |
-| size | the plan's 100,000 cells | 106,688 after synthesis; 107,284 routed (taps and fill left out); 98,085 as sign-off counts them (buffers and ties aside) | runs/010 | bf4b654 |
-| utilization on the fixed outline | the plan's 52% at the start | 53.67% after synthesis | runs/010 | bf4b654 |
-| throughput | `validate_cycles` at most 544 (two lanes) | 552 | bench `workload` | bf4b654 |
-| register-file read ports | zero or positive slack | +20.4 ps at worst (port 5), extracted | own check, runs/010 | 262329e |
-| SLVT share | at most 35% of cells | 0.37% of cells (0.29% of area) | own check, runs/010 | 262329e |
-| hold-buffer area | under 8% of cell area | 0.68% (1,309 hold buffers, 95.4 um2) | own check, runs/010 | 262329e |
-| scan | eight chains, every flop but the synchronizers | 11,585 flops on 8 chains, walked in the database and shifted in simulation | own checks, runs/010 | 262329e |
-| routing layers | signal M2 to M7, M8 and M9 empty | M2 to M7, 1,062 um on M7 | runs/010 | 262329e |
-| coverage | 90% of lines and branches | 98.96% lines, 97.74% branches | runs/010 | a319a3f |
-| mutants | 26 of 30 general, 14 of 20 control | 30 of 30, 19 of 20 | runs/010 | a319a3f |
+**Outline and pins.** The outline is fixed (die 226.044 x 181.710 um). Every
+pin has a fixed place from the pin map (`flow/pin_map.tcl`, committed as
+`flow/pin_map.csv`), which the floorplan check enforces. The map changed
+from release 1.0 and is fixed from here on.
 
-The planned size of 100,000 cells at two lanes is twice the requirements'
-first estimate of 50,000, since trial synthesis at every lane count gave
-about 100,000 (runs/001). By kind on the routed block (runs/010): 11,585
-scan flops, 12,472 cells of the kinematics unit's coefficient multiplexers
-and control, 11,254 in the register file, 1,309 hold buffers, 2,967 clock
-tree cells, and 67,697 in the rest of the logic.
+## Releases
 
-The block has one level, so flat timing across a hierarchy does not apply.
-The kit has no antenna rules and no LVS deck: the sign-off command traces the
-GDS's metal to the cells' pins instead. The SRAM views are typical only, so
-every path and power figure through them is an estimate. The open items, with
-their figures and causes, are listed in `signoff/pending`.
-
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`. It contains the frozen RTL, the bench
-and model, the flow with its ECO stage, the sign-off configuration and the
-records of runs/010, whose clean build, sign-off and views it reproduces.
-Its verdict is SIGNOFF OPEN: every check passes and the throughput goal
-(552 against 544) is open. `signoff run signoff/cardinal_rrt.toml --release`
-on the same layout gave SIGNOFF FAIL: 27 passed, and the open throughput goal
-fails, since a release allows nothing open. The hand-off views (`make views`)
-were built from the eco variant of runs/010 and pass their own checks: the
-abstract against the GDS, and the four timing models within 0.002 ps of the
-block's own setup and hold at the same corner and 5.1 ps of its
-clock-to-output delays (runs/010).
+* Release 1.0 is commit `110a055`. Its README gave SIGNOFF OPEN, but a
+  clean-checkout `make signoff` of it gave SIGNOFF FAIL: hold at FF missed
+  by 0.043 ps on one scan input (`u_regs/g_joint[12].value[6]` SI), and
+  runs/010 was not a clean-checkout build. The ECO of `48f9067` now repairs
+  hold by threshold swaps and names any endpoint it leaves short.
+* Release 1.1 will be named on a commit whose clean-checkout build gives the
+  README's verdict, once the compare and release runs are recorded.
 
 ## Layout of the repository
 
