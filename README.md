@@ -134,14 +134,13 @@ chains in the database. Each was seen to fail on a broken input.
 
 ## Open work
 
-* Throughput: `validate_cycles` 552 against 544 after four attempts. A
-  passing check still costs 16 or 22 cycles from its last obstacle slot to
-  the next check's first.
-* clk_core skew of 86 ps at SS against the plan's aim of 30 ps. The gated and
-  free branches' means lie 5 ps apart; the rest is the free tree's own spread
-  (349 to 434 ps).
-* The setup paths from the sequencer's tree select to the goal hash macro's
-  enables were met by the flow's repair and the ECO, not by a copy of the
-  driver near the macros.
-* Five mutant survivors of the extra draws rest on reasoning, not on a proof,
-  and the default draw's control survivor was not analysed.
+* Throughput: `validate_cycles` 552 against 544 after four attempts.
+* clk_core skew: 42.6 ps at SS at the clock tree stage against the
+  specification's 30 ps, after three attempts (runs/012). The late leaves
+  beside goal node 0 hang on nets fed across the goal macros. The SRAM clock
+  leads (39 to 101 ps at SS) miss the specification's 50 to 80 ps.
+* On the 1.1 layout: the compare and release sign-off runs, the views and
+  their checks, and the routed clock report are still to run.
+* The default draw's control survivor is proved equivalent by k-induction
+  (`make proof-check-done`); five survivors of the extra draws rest on
+  reasoning only (runs/011).
