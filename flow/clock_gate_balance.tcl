@@ -64,4 +64,50 @@ dict for {gate entry} $best_net {
 lassign [gate_offsets] free_mean offsets
 report_gate_offsets result $free_mean $offsets
 
+# LATE GATES
+# The search above weighs distance, so a gate can keep a nearby net that is
+# still late, and the leaf balance later only delays early branches. A gate
+# whose registers arrive more than the tolerance after the free mean moves up
+# the tree: its clock input goes onto the input net of the buffer that drives
+# it, one level nearer the root. A move is kept only if it brings that gate's
+# registers nearer the free mean. Only with CLOCK_LATE_REPAIR set.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+if {$::env(CLOCK_LATE_REPAIR)} {
+    foreach pass {1 2} {
+        set climbed [dict create]
+        dict for {gate offset} $offsets {
+            if {$offset <= $gate_tolerance_ps} continue
+            set input [[$block findInst $gate] findITerm CLK]
+            set net [$input getNet]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            set parent [[$driver findITerm A] getNet]
+            if {$parent eq "NULL"} continue
+            $input disconnect
+            $input connect $parent
+            dict set climbed $gate [list $net $offset]
+        }
+        lassign [gate_offsets] free_mean offsets
+        set kept 0
+        dict for {gate entry} $climbed {
+            lassign $entry net before
+            if {abs([dict get $offsets $gate]) < abs($before)} {
+                incr kept
+                continue
+            }
+            set input [[$block findInst $gate] findITerm CLK]
+            $input disconnect
+            $input connect $net
+        }
+        puts "GATE_BALANCE late gates pass $pass moved [dict size $climbed] kept $kept"
+        lassign [gate_offsets] free_mean offsets
+        report_gate_offsets "late pass $pass" $free_mean $offsets
+    }
+}
+
 remove_unloaded_clock_buffers

@@ -21,8 +21,8 @@ proc mean_register_latency_ps {clock scene} {
 # TREE NETS
 # The buffer net of the free tree below root_name whose arrival in the scene,
 # plus an estimate of the wire to the pin, lies closest to the target,
-# preferring nearby drivers. Gated branches and SRAM branch buffers never
-# qualify.
+# preferring nearby drivers. Gated branches, SRAM branch buffers and the late
+# leaves' own drivers never qualify.
 proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} {
     set block [ord::get_db_block]
     set best ""
@@ -33,7 +33,7 @@ proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} 
         foreach iterm [$net getITerms] {
             set driver [$iterm getInst]
             if {![$iterm isInputSignal] || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-            if {[string match *_clock_buffer [$driver getName]]} continue
+            if {[string match *_clock_buffer [$driver getName]] || [string match clock_redrive_* [$driver getName]]} continue
             set next [[$driver findITerm Y] getNet]
             if {$next eq "NULL"} continue
             lappend pending $next
@@ -109,4 +109,70 @@ proc remove_unloaded_clock_buffers {} {
         }
     }
     puts "CLOCK_TREE removed $removed clock buffers left without loads"
+}
+
+# CLOCK UNITS
+# Register clock pins, and the tree builder's dummy loads beside them
+proc is_register_clock {iterm} {
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} { return 1 }
+    return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_flop [$inst getMaster]]}]
+}
+
+# Units by name: {input_iterm output_net}. A unit is a clock buffer or gate
+# whose net drives registers only.
+proc clock_units {} {
+    set block [ord::get_db_block]
+    set units [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lassign {CLK GCLK} input_name output_name
+        } elseif {[regexp {^BUF} $master] && ![string match *_clock_buffer [$inst getName]]} {
+            lassign {A Y} input_name output_name
+        } else {
+            continue
+        }
+        set output [[$inst findITerm $output_name] getNet]
+        if {$output eq "NULL"} continue
+        set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $sinks] == 0} continue
+        set leaf 1
+        foreach iterm $sinks {
+            if {![is_register_clock $iterm]} { set leaf 0 }
+        }
+        if {$leaf} {
+            dict set units [$inst getName] [list [$inst findITerm $input_name] $output]
+        }
+    }
+    return $units
+}
+
+# Mean SS arrival of each unit's registers, and the mean of all registers.
+proc unit_means {units_name} {
+    upvar $units_name units
+    set block [ord::get_db_block]
+    set arrivals [dict create]
+    set all {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies] clk_core] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![dict exists $scenes slow] || [[$inst getMaster] isBlock]} continue
+        set arrival [expr {[dict get $scenes slow] * 1e12}]
+        lappend all $arrival
+        set unit ""
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set unit [[$iterm getInst] getName] }
+        }
+        if {![dict exists $units $unit]} {
+            set unit [$inst getName]
+            dict set units $unit [list [$inst findITerm CLK] ""]
+        }
+        dict lappend arrivals $unit $arrival
+    }
+    set means [dict create]
+    dict for {unit list} $arrivals {
+        dict set means $unit [mean_of $list]
+    }
+    set sorted [lsort -real $all]
+    return [list [mean_of $all] [lindex $sorted 0] [lindex $sorted end] $means]
 }

@@ -75,8 +75,12 @@ foreach pass {1 2} {
     }
 }
 
-# The leaves are balanced last, on the loads that the gates and SRAM branches
-# leave on the tree.
+# With CLOCK_LATE_REPAIR set, late free leaves get drivers of their own. The
+# leaves are balanced last, on the loads that the gates, SRAM branches and any
+# new drivers leave on the tree.
+if {$::env(CLOCK_LATE_REPAIR)} {
+    source $::env(FLOW_DIR)/clock_late_leaves.tcl
+}
 source $::env(FLOW_DIR)/clock_leaf_balance.tcl
 
 # CLOCKED TIMING BEFORE REPAIR
