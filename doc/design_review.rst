@@ -107,7 +107,12 @@ First review
        was needed. In the full run (runs/005) they lead by 21 to 42 ps and
        the worst is +19.4 ps before repair. Sign-off on the routed block
        reads +10.3 ps at FF for the worst macro input (u_obstacles wd_in[5]),
-       with the 50 ps requirement included.
+       with the 50 ps requirement included. Release 1.1 (runs/013): the
+       worst macro input hold at FF is -1.9 ps before the tree stage's
+       repair and +10.6 ps after it; on the routed block the macro clocks
+       lead by 21.8 to 60.4 ps at FF, four of the obstacle macro's write
+       data inputs were under the ECO's 5 ps hold margin and were repaired
+       by threshold swaps, and sign-off hold passes at every corner.
 
 Second review
 -------------

@@ -87,8 +87,8 @@ more than 1 ps below the block's, and no earliest clock-to-output more than
 1 ps above it. Pessimism is allowed, and the check states the largest
 difference in each direction for every model. The tables hold the block's
 timing exactly at their own loads and the 5 fF of our constraints falls
-between two of them, so what remains is the interpolation. On a trial layout
-(base variant after clock tree synthesis, wires estimated from placement) the
+between two of them, so what remains is the interpolation. On the routed
+block of release 1.1 (runs/013, variant eco, extracted parasitics) the
 functional and shift models gave the same figures:
 
 .. list-table::
@@ -97,20 +97,20 @@ functional and shift models gave the same figures:
    * - arcs
      - most optimistic, SS / FF
      - most pessimistic, SS / FF
-   * - setup and hold
+   * - setup (470 arcs) and hold (464)
      - 0.001 / 0.001 ps
      - 0.001 / 0.001 ps
-   * - latest clock-to-output
-     - 0.59 / 0.14 ps (``path_data[110]``, ``path_data[62]``)
-     - 0.01 / 0.02 ps
-   * - earliest clock-to-output
-     - 0.02 / 0.01 ps
-     - 0.53 / 0.13 ps (``path_data[110]``, ``path_data[62]``)
+   * - latest clock-to-output (346 arcs)
+     - 0.234 / 0.181 ps (``obs_ready``, ``task_ready``)
+     - 0.045 / 0.033 ps
+   * - earliest clock-to-output (346 arcs)
+     - 0.013 / 0.030 ps
+     - 0.211 / 0.150 ps (``task_ready``)
 
-With 20 fF on every output the slow functional model is at most 0.35 ps
-optimistic, and with 60 fF 1.04 ps, between the table's 46 and 92 fF. A top
-that loads an output far beyond 5 fF should allow about 1 ps for the
-interpolation. The routed layout has not been checked yet.
+On a trial layout (wires estimated from placement), with 20 fF on every
+output, the slow functional model was at most 0.35 ps optimistic, and with
+60 fF 1.04 ps, between the table's 46 and 92 fF. A top that loads an output
+far beyond 5 fF should allow about 1 ps for the interpolation.
 
 Outline and pins
 ----------------
@@ -209,12 +209,13 @@ Clocks
 ``clk_core`` runs at 1,066 MHz (938 ps), the SoC's LPDDR5X-8533 rate divided
 by eight, so path beats reach the trajectory buffer without a crossing.
 ``clk_reg`` runs at 250 MHz and is asynchronous to it. In scan shift both run
-at 200 MHz. Each clock pin drives its own tree, and the SRAM macros hang on
-the register tree about 40 ps ahead of the registers' mean at FF (25 to
-42 ps in runs/010), which pays for most of their 50 ps input hold.
+at 200 MHz. Each clock pin drives its own tree. ``clk_core`` enters at the
+middle of the south edge, and the SRAM macros hang on the register tree ahead
+of the registers' mean, which pays for most of their 50 ps input hold. The
+Cardinal-RRT specification (Clock tree) gives the tree's targets.
 
-Insertion delay and skew at the registers on the routed block of runs/010
-(variant eco), from the extracted wires, one corner a session
+Insertion delay and skew at the registers on the routed block of runs/013
+(release 1.1, variant eco), from the extracted wires, one corner a session
 (``make clock-report``):
 
 .. list-table::
@@ -226,31 +227,34 @@ Insertion delay and skew at the registers on the routed block of runs/010
      - skew (ps)
    * - ``clk_core``
      - SS
-     - 349 / 370 / 434
-     - 86
+     - 328 / 345 / 380
+     - 51.5
    * - ``clk_core``
      - TT
-     - 260 / 277 / 335
-     - 75
+     - 241 / 254 / 277
+     - 35.5
    * - ``clk_core``
      - FF
-     - 210 / 225 / 280
-     - 70
+     - 192 / 203 / 224
+     - 32.0
    * - ``clk_reg``
      - SS
-     - 97 / 98 / 100
-     - 3
+     - 98 / 99 / 101
+     - 3.5
    * - ``clk_reg``
      - TT
-     - 69 / 70 / 72
-     - 3
+     - 69 / 71 / 73
+     - 3.3
    * - ``clk_reg``
      - FF
-     - 53 / 55 / 56
-     - 3
+     - 53 / 55 / 57
+     - 3.3
 
-The SRAM macros' clocks lead the register mean by 25 to 42 ps at FF and 44
-to 63 ps at SS.
+The ``clk_core`` skew is over the specification's 30 ps at every corner and
+is listed as open. The SRAM macros' clocks lead the register mean by 28 to
+99 ps at SS, 24 to 74 ps at TT and 22 to 60 ps at FF, the obstacle macro
+least and goal node 0 most; sign-off's hold checks at the macros' inputs
+pass at every corner.
 
 The top balances its branch to each copy against the mean insertion delay.
 The port budgets below count from that mean, so a top that meets them at the
@@ -356,15 +360,16 @@ within 2% of the supply, the block's own share, at the workload's power.
      - value
      - run
    * - power at TT on the workload
-     - 69.42 mW, of which the SRAMs' stated power is an estimate
-     - runs/010, variant eco
+     - 65.44 mW, of which the SRAMs' stated power (38.52 mW) is an estimate
+     - runs/013, variant eco
    * - static IR drop, VDD and VSS
-     - 1.22% (8.55 mV) and 1.05% (7.33 mV), both at the obstacle macro
-     - runs/010, variant eco
+     - 1.21% (8.48 mV) and 1.04% (7.26 mV), both at the obstacle macro
+     - runs/013, variant eco
 
-The flow's own final report reads a larger drop on the same layout (7.59% on
-VDD and 4.83% on VSS). It analyses the slow corner at 0.63 V with 228 mW from
-the tool's default switching activity, 3.3 times the workload's power, and
+The flow's own final report reads a larger drop on the same layout (44.5 mV,
+7.06%, on VDD and 27.0 mV, 4.29%, on VSS). It analyses the slow corner at
+0.63 V with 225 mW from the tool's default switching activity, 3.4 times the
+workload's power, and
 feeds the grid at the tool's default points rather than at the top's M8
 crossings. It is not the sign-off figure.
 

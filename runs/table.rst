@@ -178,3 +178,48 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      - 0 judged markers
      - 14,102
+   * - 012 release 1.0's tree repeated, clean clone
+     - 110a055
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 012 pin map, leaves of 12 within 20 um, gate, SRAM and leaf balance (chosen tree)
+     - 00f46b2
+     - global route with repair
+     - -0.010 (global route)
+     -
+     - after 78 hold buffers
+     - 0
+     -
+     -
+   * - 013 release 1.1 full run, clean clone, variant base
+     - 00f46b2 with the ECO of 48f9067
+     - route and fill
+     - +2.9
+     - 0
+     - -2.1
+     - 0
+     - 0 router markers
+     - 13,968 (106,577 cells)
+   * - 013 release 1.1, variant eco (1 setup and 20 hold swaps), sign-off
+     - as 013 base, 21 swaps
+     - sign-off
+     - +14.0
+     - 0
+     - +5.1
+     - 0
+     - 0 judged markers
+     - 13,968
+   * - 014 late gates and late leaves (``CLOCK_LATE_REPAIR=1``), placement of 013
+     - the commit that adds runs/014
+     - global route with repair
+     - +0.244 (global route)
+     -
+     - after 73 hold buffers
+     - 0
+     -
+     -

@@ -10,51 +10,109 @@ hashes and the obstacle list.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block of runs/010, the flow's final report image
-`final_routing` (OpenROAD) scaled to 700 pixels: the tree node macros along
-the north edge, start tree west and goal tree east, the obstacle macro on the
-west edge, and the empty keep-out in the north-east corner.
+The picture is the routed block of runs/013 (release 1.1, variant eco), the
+flow's final report image `final_routing` (OpenROAD) scaled to 700 pixels:
+the tree node macros along the north edge, start tree west and goal tree
+east, the obstacle macro on the west edge, and the empty keep-out in the
+north-east corner.
 
 ## Status
 
-**The block is not signed off.** The sign-off command's verdict is SIGNOFF
-OPEN: every check passes and the throughput goal `validate_cycles` is open
-(552 against the specification's 544, after four attempts in the RTL).
+**The block is not signed off.** Its whole sign-off, both modes at SS, TT and
+FF, passes every check except one goal: the throughput figure
+`validate_cycles` is 552 against the specification's 544, after four
+attempts in the RTL. That item stands in `signoff/pending`, so the verdict of
+the sign-off command is SIGNOFF OPEN, not SIGNOFF PASS: 26 checks passed and
+the goals are open in the recording run of runs/013. Every target of the
+layout that the sign-off command holds is met on the routed block: timing
+with extracted parasitics, slew and capacitance, clock port skew, DRC, LVS,
+routing, static IR drop, and the project's own checks pass. The clock tree's
+skew (51.5 ps at SS against the specification's 30 ps) and SRAM clock leads
+miss the specification's clock tree targets, which no sign-off check holds,
+and are listed in `signoff/pending` as well.
 
-**Latest build.** A clean clone of commit `00f46b2` built with
-`make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`
-(212 minutes). The clone took commit `48f9067` during detailed routing,
-before its ECO stage. That commit changes the ECO stage, the view scripts
-and documents only, so every stage ran once with the inputs of `48f9067`.
-Its recording sign-off gave SIGNOFF OPEN, 26 checks passed, goals open
-(record not applicable in a recording run), and the project's own checks
-passed. The ECO log gives setup +2.945 ps at SS and hold -2.054 ps at FF
-before the ECO, then one setup swap and 20 hold swaps, and setup +14.048 ps
-and hold +5.099 ps after it, with no endpoint left under its margin.
-Detailed routing laid 719,385 um of wire.
+**RTL freeze.** The RTL is frozen at commit `bf4b654`, which prepares the
+next extend during a check (563 to 552 cycles). Later RTL changes need a
+reason from a report, a review or a failing test.
 
-**Not yet done on that layout:** the sign-off run that compares with the new
-record, the release run, the views and their checks, and the clock report
-of the routed block. Release 1.1 is therefore not named yet. The clock
-tree's skew at the tree stage is 42.6 ps at SS against the specification's
-30 ps (runs/012) and stays in `signoff/pending`.
+**Outline and pins.** The outline is fixed in the floorplan: die
+226.044 x 181.710 um, core 221.724 x 177.390 um, and the floorplan check
+fails on any other. Every signal pin has a fixed place from the pin map
+(`flow/pin_map.tcl`, committed as `flow/pin_map.csv`), and the floorplan
+check fails on any pin that differs from the committed map in edge,
+position, layer or shape. The map changed from release 1.0 and is fixed from
+release 1.1 on.
 
-**RTL freeze.** The RTL is frozen at commit `bf4b654`.
+The figures below come from runs/013: a clean clone of commit `00f46b2`
+built with `make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`,
+which took commit `48f9067` during detailed routing, before its ECO stage.
+That commit changes the ECO stage, the view scripts and documents only, so
+every stage ran once with the flow inputs of `48f9067`. Later commits change
+documents, records and the text of `signoff/pending`, and add the clock tree
+option `CLOCK_LATE_REPAIR`, which is off by default; with it off, the tree
+stage builds the same tree as runs/013 (runs/014).
 
-**Outline and pins.** The outline is fixed (die 226.044 x 181.710 um). Every
-pin has a fixed place from the pin map (`flow/pin_map.tcl`, committed as
-`flow/pin_map.csv`), which the floorplan check enforces. The map changed
-from release 1.0 and is fixed from here on.
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core clock, setup at SS | 938 ps, 5% OCV, 28 ps uncertainty | +14.0 ps (`u_sequencer/write_joint[0]` to `u_fk/g_lane[1].u_mac/operand[14]`); TT +122.6 ps, FF +180.4 ps; +2.9 ps before the ECO (1 setup swap) | runs/013 | 48f9067 |
+| hold at SS, TT, FF | met, 8 ps uncertainty | +6.3 ps SS, +7.4 ps TT, +5.1 ps FF (scan inputs), after 20 hold swaps from -2.1 ps at FF | runs/013 | 48f9067 |
+| shift mode | both clocks at 5.0 ns | setup +247 ps at SS; hold as in the functional mode | runs/013 | 48f9067 |
+| slew, capacitance | Liberty limits | 0 pins over; worst slew 281 ps at SS against 320 | runs/013 | 48f9067 |
+| clock port skew | 46.9 ps at the port registers | 13.0 ps at SS, 10.6 ps at TT, 10.7 ps at FF; clock-pin slew 28.0 ps against 60 | runs/013 | 48f9067 |
+| DRC, LVS, routing | clean | 258 rules run, 0 judged markers (28,165 in 16 rules that stock blocks break too, not judged); LVS traced clean; 0 router markers, opens or shorts | runs/013 | 48f9067 |
+| static IR drop | within 2% per rail, at the workload's power | 1.21% on VDD, 1.04% on VSS | runs/013 | 48f9067 |
+| power at TT on the workload | reported | 65.44 mW (69.42 mW in release 1.0) | runs/013 | 48f9067 |
+| clock tree skew (specification, Clock tree) | at most 30 ps at SS, TT and FF | clk_core 51.5 ps at SS, 35.5 at TT, 32.0 at FF (extracted), **missed**; clk_reg 3.5 ps | runs/013 | 48f9067 |
+| mean insertion delay (specification, Clock tree) | at most 360 / 270 / 220 ps at SS / TT / FF | 345.0 / 254.1 / 203.2 ps | runs/013 | 48f9067 |
+| SRAM clock lead (specification, Clock tree) | 50 to 80 ps at SS, 30 to 50 ps at FF | 28.0 to 99.2 ps at SS, 21.8 to 60.4 ps at FF, **missed**; sign-off hold at the macros' inputs clean | runs/013 | 48f9067 |
+| size | the plan's 100,000 cells | 106,688 after synthesis; 106,577 routed (taps and fill left out); 98,085 as sign-off counts them (buffers and ties aside) | runs/013 | 48f9067 |
+| utilization on the fixed outline | the plan's 52% at the start | 53.67% after synthesis | runs/010 | bf4b654 |
+| throughput | `validate_cycles` at most 544 (two lanes) | 552, **open** | bench `workload` | bf4b654 |
+| register-file read ports | zero or positive slack | +14.6 ps at worst (port 3), extracted | own check, runs/013 | 48f9067 |
+| SLVT share | at most 35% of cells | 0.24% of cells (0.23% of area) | own check, runs/013 | 48f9067 |
+| hold-buffer area | under 8% of cell area | 0.69% (1,317 hold buffers, 96.0 um2) | own check, runs/013 | 48f9067 |
+| scan | eight chains, every flop but the synchronizers | 11,585 flops on 8 chains, walked in the database and shifted in simulation | own checks, runs/013 | 48f9067 |
+| routing layers | signal M2 to M7, M8 and M9 empty | M2 to M7, 341 um on M7 | runs/013 | 48f9067 |
+| coverage | 90% of lines and branches | 98.96% lines, 97.74% branches | runs/013 | a319a3f |
+| mutants | 26 of 30 general, 14 of 20 control | 30 of 30, 19 of 20 | runs/013 | a319a3f |
+
+The planned size of 100,000 cells at two lanes is twice the requirements'
+first estimate of 50,000, since trial synthesis at every lane count gave
+about 100,000 (runs/001).
+
+The block has one level, so flat timing across a hierarchy does not apply.
+The kit has no antenna rules and no LVS deck: the sign-off command traces the
+GDS's metal to the cells' pins instead. The SRAM views are typical only, so
+every path and power figure through them is an estimate. The open items, with
+their figures and causes, are listed in `signoff/pending`.
 
 ## Releases
 
-* Release 1.0 is commit `110a055`. Its README gave SIGNOFF OPEN, but a
+The repository carries no tags; each release is named by its commit.
+
+* **Release 1.0** is commit `110a055`. Its README gave SIGNOFF OPEN, but a
   clean-checkout `make signoff` of it gave SIGNOFF FAIL: hold at FF missed
-  by 0.043 ps on one scan input (`u_regs/g_joint[12].value[6]` SI), and
-  runs/010 was not a clean-checkout build. The ECO of `48f9067` now repairs
-  hold by threshold swaps and names any endpoint it leaves short.
-* Release 1.1 will be named on a commit whose clean-checkout build gives the
-  README's verdict, once the compare and release runs are recorded.
+  by 0.043 ps on one scan input (`u_regs/g_joint[12].value[6]` SI, a hop
+  from a free-tree flop to one behind the register bank's clock gate), and
+  runs/010, its record, was not a clean-checkout build (its global route was
+  run again after a commit made mid-run).
+* **Release 1.1** is to be named on commit `093bd39` (the flow inputs of
+  runs/013 with the pending text updated) once a clean checkout of it gives
+  the verdict above; that build was still running at this commit. It keeps
+  the frozen RTL, the outline and the locked limits of 1.0, and changes:
+  * the pin map: every pin has a designed place, written by
+    `flow/pin_map.tcl` and frozen in `flow/pin_map.csv`; `clk_core` now
+    enters at the middle of the south edge. The map differs from 1.0's, and
+    is fixed from 1.1 on;
+  * the clock tree: leaves of 12 registers within 20 um and a leaf balance
+    after the gate and SRAM branches; clk_core skew on the routed block
+    51.5 / 35.5 / 32.0 ps at SS / TT / FF against 1.0's 85.5 / 75.1 / 70.0;
+  * the ECO stage: it also repairs hold at both corners by threshold swaps
+    that keep each footprint, to a 5 ps margin, and names every endpoint
+    that it leaves under its margin;
+  * the timing models: each carries the block's derates and is checked to be
+    no more than 1 ps optimistic on any arc against the block's derated
+    timing.
 
 ## Layout of the repository
 
@@ -86,16 +144,19 @@ and installs the plain Debian packages it calls.
 | `make test` | the CI checks, side by side: lock, model self-test, unit benches, testbench with coverage and mutants, and the flow through global placement with its own checks and the early sign-off |
 | `make bench` | the testbench alone through the sign-off command |
 | `make place`, `cts`, `route`, `final` | the flow stages, each from the last one that is up to date |
-| `make clock-report` | insertion delay and skew of each clock at SS, TT and FF, one corner a session |
-| `make eco` | the threshold-swap repair on the routed database, streamed as the variant `eco` |
+| `make clock-report` | insertion delay, skew and SRAM clock leads of each clock at SS, TT and FF, one corner a session; a routed database is read with `CLOCK_DB=.../6_final.odb CLOCK_SPEF=.../6_final.spef` |
+| `make clock-tree-report` | where each register's clock arrives (tiles, leaves, levels) and a picture of the tree, `build/clock_tree_SS.png` |
+| `make pin-map` | writes `flow/pin_map.csv` from the placed floorplan; the committed map is frozen, and `make check-floorplan` fails on any pin that differs |
+| `make proof-check-done` | the k-induction proof that the default mutant draw's survivor changes no output |
+| `make eco` | the threshold-swap repair of setup and hold on the routed database, streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
 | `make signoff SIGNOFF_VARIANT=eco NUM_CORES=8` | every missing stage, the ECO, the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew |
 | `make views SIGNOFF_VARIANT=eco` | the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make views-check SIGNOFF_VARIANT=eco` | the abstract against the GDS and each timing model against the block's own port timing |
 | `make views-check-spoiled SIGNOFF_VARIANT=eco` | both checks on spoiled copies of the views, each of which must fail |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-A clean build to sign-off takes about four hours on eight threads, two of
-them in detailed routing (37 GB at its peak). Flow results are in
+A clean build to sign-off takes about three and a half hours on eight
+threads, two of them in detailed routing (37 GB at its peak). Flow results are in
 `build/flow/results/asap7/cardinal_rrt/<variant>/`.
 
 ## Verification
@@ -115,16 +176,19 @@ core reset at 18 offsets into a query. The workload run fails if
 
 On the bench of commit `a319a3f` the bench passes 16 of 16 runs, coverage is
 98.96% of lines and 97.74% of branches, and the default mutant draw is caught
-30 of 30 in general and 19 of 20 in control logic. The survivor sets the
-collision unit's done flag to its reset value (`rrt_check.v`, line 158),
-which the sequencer ignores until a check has started and cleared it; it is
-listed as a bench weakness and was not analysed further. Two more draws
-(`--seed 2` and `--seed 3`, runs/011) left ten survivors. Four are now
-caught by sharper search, nearest and workload cases. Of the other six, one
-was proved equivalent by k-induction, and five are judged equivalent from
-the RTL with the reasons given there, without a proof. Sign-off's gatesim
-runs the bench on the synthesised and the routed netlist from random and
-all-ones starts, and passed in runs/010.
+30 of 30 in general and 19 of 20 in control logic (the same figures in the
+sign-off of runs/013). The survivor sets the collision unit's done flag to
+its reset value (`rrt_check.v`, line 158), which the sequencer ignores until
+a check has started and cleared it; `make proof-check-done` (in `make test`)
+proves by k-induction that the collision unit and the sequencer with the
+mutation keep the same outputs as the original pair from reset, so no test
+of the block can catch it. Two more draws (`--seed 2` and
+`--seed 3`, runs/011) left ten survivors. Four are now caught by sharper
+search, nearest and workload cases. Of the other six, one was proved
+equivalent by k-induction, and five are judged equivalent from the RTL with
+the reasons given there, without a proof. Sign-off's gatesim runs the bench
+on the synthesised and the routed netlist from random and all-ones starts,
+and passed in runs/013.
 
 The project's own checks (`make own-checks`, and `make check-scan`) cover the
 SLVT share and hold-buffer area, the register-file read ports' slack with
@@ -134,13 +198,20 @@ chains in the database. Each was seen to fail on a broken input.
 
 ## Open work
 
-* Throughput: `validate_cycles` 552 against 544 after four attempts.
-* clk_core skew: 42.6 ps at SS at the clock tree stage against the
-  specification's 30 ps, after three attempts (runs/012). The late leaves
-  beside goal node 0 hang on nets fed across the goal macros. The SRAM clock
-  leads (39 to 101 ps at SS) miss the specification's 50 to 80 ps.
-* On the 1.1 layout: the compare and release sign-off runs, the views and
-  their checks, and the routed clock report are still to run.
-* The default draw's control survivor is proved equivalent by k-induction
-  (`make proof-check-done`); five survivors of the extra draws rest on
-  reasoning only (runs/011).
+* Throughput: `validate_cycles` 552 against the specification's 544 after
+  four attempts (`signoff/pending`).
+* Clock tree (specification, Clock tree): clk_core skew on the routed block
+  51.5 ps at SS, 35.5 at TT and 32.0 at FF against 30 ps, after three
+  attempts (runs/012). All 64 registers more than 25 ps after the mean sit
+  behind four register-file clock gates (entries 42, 43, 45, 46) that hang on
+  one late net at 325 ps, against a median of 281 ps for the other gates;
+  the tree's balance steps only delay early branches (runs/013). The SRAM
+  clock leads (28 to 99 ps at SS) miss the specification's 50 to 80 ps. A
+  fourth attempt, the flow option `CLOCK_LATE_REPAIR=1` (off by default),
+  moves late clock gates one level up the tree and gives late free leaves
+  drivers of their own: on release 1.1's placement it reaches 30.4 ps at SS
+  at the tree stage, with 97 more hold buffers (1,414 to global route), and
+  has not been routed (runs/014).
+* Hold buffers: 1,317 in release 1.1 against 1.0's 1,309, eight more.
+* Five survivors of the extra mutant draws rest on reasoning only
+  (runs/011).
