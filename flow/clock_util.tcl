@@ -21,9 +21,10 @@ proc mean_register_latency_ps {clock scene} {
 # TREE NETS
 # The buffer net of the free tree below root_name whose arrival in the scene,
 # plus an estimate of the wire to the pin, lies closest to the target,
-# preferring nearby drivers. Gated branches, SRAM branch buffers and the late
-# leaves' own drivers never qualify.
-proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} {
+# preferring nearby drivers (distance_weight ps per um). Gated branches, SRAM
+# branch buffers and their delays, and the late leaves' own drivers never
+# qualify.
+proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0} {distance_weight 0.3}} {
     set block [ord::get_db_block]
     set best ""
     set best_score 1e9
@@ -33,7 +34,7 @@ proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} 
         foreach iterm [$net getITerms] {
             set driver [$iterm getInst]
             if {![$iterm isInputSignal] || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-            if {[string match *_clock_buffer [$driver getName]] || [string match clock_redrive_* [$driver getName]]} continue
+            if {[string match *_clock_buffer [$driver getName]] || [string match clock_redrive_* [$driver getName]] || [string match sram_clock_delay_* [$driver getName]]} continue
             set next [[$driver findITerm Y] getNet]
             if {$next eq "NULL"} continue
             lappend pending $next
@@ -41,7 +42,7 @@ proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0}} 
             if {$arrival eq ""} continue
             lassign [$driver getLocation] x y
             set distance [dbu_to_um [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
-            set score [expr {abs($arrival + $wire_ps_per_um * $distance - $target) + 0.3 * $distance}]
+            set score [expr {abs($arrival + $wire_ps_per_um * $distance - $target) + $distance_weight * $distance}]
             if {$score < $best_score} {
                 set best_score $score
                 set best [list $next $arrival $distance]

@@ -121,6 +121,10 @@ export SRAM_CLOCK_LEAD_PS = 40
 # release 1.1, whose layout was built without it; runs/014 gives its trial at
 # the clock tree stage.
 export CLOCK_LATE_REPAIR ?= 0
+# SRAM branches whose lead at FF ends more than 8 ps from SRAM_CLOCK_LEAD_PS
+# get delay buffers (early) or a net within 30 um (late)
+# (flow/clock_sram_trim.tcl). Off in release 1.1; runs/014 gives its trial.
+export SRAM_CLOCK_TRIM ?= 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -134,5 +138,5 @@ $(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_
 $(RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/stage_end.tcl
 $(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(addprefix $(PROJECT_DIR)/scripts/,scan_stitch.tcl scan_util.tcl check_scan_chains.tcl)
-$(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(addprefix $(FLOW_DIR)/,clock_util.tcl clock_gate_balance.tcl clock_late_leaves.tcl clock_leaf_balance.tcl) $(addprefix $(PROJECT_DIR)/scripts/,scan_reorder.tcl scan_util.tcl)
+$(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(addprefix $(FLOW_DIR)/,clock_util.tcl clock_gate_balance.tcl clock_sram_trim.tcl clock_late_leaves.tcl clock_leaf_balance.tcl) $(addprefix $(PROJECT_DIR)/scripts/,scan_reorder.tcl scan_util.tcl)
 $(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

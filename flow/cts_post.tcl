@@ -75,6 +75,11 @@ foreach pass {1 2} {
     }
 }
 
+# With SRAM_CLOCK_TRIM set, SRAM branches far from the lead are trimmed.
+if {$::env(SRAM_CLOCK_TRIM)} {
+    source $::env(FLOW_DIR)/clock_sram_trim.tcl
+}
+
 # With CLOCK_LATE_REPAIR set, late free leaves get drivers of their own. The
 # leaves are balanced last, on the loads that the gates, SRAM branches and any
 # new drivers leave on the tree.

@@ -116,6 +116,56 @@ Global route
      - 78
      - 73
 
+SRAM clock trim
+---------------
+
+The SRAM branches still lead by 38 to 100 ps at SS with the late repair,
+against the specification's 50 to 80 ps. A second option,
+``SRAM_CLOCK_TRIM`` (flow/clock_sram_trim.tcl, off by default), measures
+each SRAM's lead at FF after the branch pick: a lead more than 8 ps over
+``SRAM_CLOCK_LEAD_PS`` (40 ps) gets a BUFx2 in front of the branch buffer,
+one a pass; a lead more than 8 ps under it moves, in the first pass, to the
+net that best gives 40 ps with a tenth of the usual distance weight. Two
+trials on the same placement, both options on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - skew SS / TT / FF
+     - SRAM lead at SS
+     - SRAM lead at FF
+     - hold buffers at the tree stage
+   * - late repair only (above)
+     - 30.4 / 30.1 / 30.5 ps
+     - 38.3 to 100.3 ps
+     - 27.3 to 59.9 ps
+     - 1,341
+   * - trim, late SRAMs to any net (variant ``tree5``)
+     - 42.7 / 43.6 / 43.9 ps
+     - 56.2 to 88.2 ps
+     - 34.6 to 46.8 ps
+     - 1,352
+   * - trim, late SRAMs only to a net within 30 um (variant ``tree6``)
+     - 30.3 / 30.1 / 30.5 ps
+     - 38.3 to 84.1 ps
+     - 27.3 to 50.3 ps
+     - 1,339
+
+In ``tree5`` every lead came inside the specification's range at FF, but the
+obstacle macro and goal node 1 moved onto level-2 nets of the tree 75 and
+110 um away; their branch wires loaded the trunk, the register mean rose by
+7 ps, 15 of 36 re-drives were undone, and the skew went back to
+42.7 ps. ``tree6`` keeps the late SRAMs where they are when no net within
+30 um gives the lead (none did), and only delays the early ones (three delay
+buffers on goal node 0 and start node 1). Goal node 0 then leads by 66.9 ps
+at SS and 42.1 ps at FF, start node 1 by 84.1 and 50.3 ps, while the obstacle
+macro (38.3 ps at SS, 27.3 at FF) and the goal hash and goal node 1
+(32.2 to 32.3 ps at FF) stay under the specification's range, and the start
+hash and start node 0 lead by 81 ps at SS, just over it. The obstacle
+macro's branch needs an earlier net near the west edge, which the tree does
+not have.
+
 Reading
 -------
 
@@ -129,5 +179,6 @@ needed more setup repair (-56.6 against -44.8 ps before it) and ended met.
 On release 1.1 the skew grew by 8.9 ps from the tree stage to the routed
 block, and the latest registers there were behind the four gates that this
 trial moves, so the routed figure of this tree is not known until a full
-run. That run, and the choice of this option as the default, are left for
-the next layout.
+run. That run, and the choice of these options as the default, are left
+for the next layout; ``tree6`` (both options on, reach 30 um) is the
+candidate.

@@ -215,11 +215,20 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0 judged markers
      - 13,968
    * - 014 late gates and late leaves (``CLOCK_LATE_REPAIR=1``), placement of 013
-     - the commit that adds runs/014
+     - c7d45f9
      - global route with repair
      - +0.244 (global route)
      -
      - after 73 hold buffers
      - 0
+     -
+     -
+   * - 014 both clock options (``CLOCK_LATE_REPAIR=1 SRAM_CLOCK_TRIM=1``, variant tree6), placement of 013
+     - the commit that adds flow/clock_sram_trim.tcl
+     - clock tree
+     -
+     -
+     -
+     -
      -
      -

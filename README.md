@@ -49,8 +49,8 @@ which took commit `48f9067` during detailed routing, before its ECO stage.
 That commit changes the ECO stage, the view scripts and documents only, so
 every stage ran once with the flow inputs of `48f9067`. Later commits change
 documents, records and the text of `signoff/pending`, and add the clock tree
-option `CLOCK_LATE_REPAIR`, which is off by default; with it off, the tree
-stage builds the same tree as runs/013 (runs/014).
+options `CLOCK_LATE_REPAIR` and `SRAM_CLOCK_TRIM`, which are off by default;
+with them off, the tree stage builds the same tree as runs/013 (runs/014).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -211,7 +211,10 @@ chains in the database. Each was seen to fail on a broken input.
   moves late clock gates one level up the tree and gives late free leaves
   drivers of their own: on release 1.1's placement it reaches 30.4 ps at SS
   at the tree stage, with 97 more hold buffers (1,414 to global route), and
-  has not been routed (runs/014).
+  has not been routed (runs/014). With the second option `SRAM_CLOCK_TRIM=1`
+  as well, early SRAM branches get delay buffers: the leads at the tree
+  stage become 38 to 84 ps at SS, still outside 50 to 80 for the obstacle
+  macro and the start tree's three macros.
 * Hold buffers: 1,317 in release 1.1 against 1.0's 1,309, eight more.
 * Five survivors of the extra mutant draws rest on reasoning only
   (runs/011).
