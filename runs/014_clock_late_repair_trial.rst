@@ -100,21 +100,31 @@ Global route
    * - figure
      - release 1.1 (runs/013)
      - late gates and leaves
+     - both options (``tree6``)
    * - overflow
+     - 0
      - 0
      - 0
    * - wire (guides)
      - 903,031 um
      - 904,705 um
+     - 904,547 um
    * - setup at SS before repair
      - -44.8 ps, 45 endpoints (``u_tree_start_hash/u_macro/ce_in``)
      - -56.6 ps, 82 endpoints (``u_tree_start_hash/u_macro/wd_in[58]``)
+     - -56.6 ps, 82 endpoints (the same pin)
    * - setup after repair
      - -0.010 ps
      - +0.244 ps
+     - +0.545 ps
    * - hold buffers at global route
      - 78
      - 73
+     - 74
+   * - hold buffers to global route
+     - 1,317
+     - 1,414
+     - 1,413
 
 SRAM clock trim
 ---------------

@@ -224,11 +224,11 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      -
      -
    * - 014 both clock options (``CLOCK_LATE_REPAIR=1 SRAM_CLOCK_TRIM=1``, variant tree6), placement of 013
-     - the commit that adds flow/clock_sram_trim.tcl
-     - clock tree
+     - 62e8616
+     - global route with repair
+     - +0.545 (global route)
      -
-     -
-     -
-     -
+     - after 74 hold buffers
+     - 0
      -
      -
