@@ -298,3 +298,71 @@ same layout, with the locked limits beside the clone (five threads, about
 
 A release allows no open item, so the open throughput goal fails it; every
 other check, the lock and the comparison with the record pass.
+
+Clean checkout of the release commit
+------------------------------------
+
+A clean clone of commit ``093bd39`` (the flow inputs above, with the pending
+row's text updated), with the locked limits beside it, built with
+``make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco``, 231 minutes, its sign-off
+comparing with the committed record::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed
+    SIGNOFF OPEN cardinal_rrt (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the project's own checks: 5 passed, 0 failed. This is the verdict that
+the README gives, so release 1.1 is named on ``093bd39``.
+
+Every stage through global route repeated the recording run exactly (the
+same clock report at the tree stage, 903,031 um of guides, 78 hold buffers at
+global route). Detailed routing at eight threads did not: its violations
+ran 32,284, 4,115, 2,666, 88, 7, 6, 6 and 0 (against 31,807, 3,977, 2,646,
+113 and 0) and it laid 719,427 um of wire (against 719,385). The ECO and
+sign-off figures therefore differ a little, all within the record's
+tolerances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - recording run (above)
+     - clean checkout of ``093bd39``
+   * - setup at SS before the ECO
+     - +2.945 ps
+     - -5.724 ps
+   * - hold at FF before the ECO
+     - -2.054 ps
+     - +1.163 ps
+   * - ECO swaps (setup / hold)
+     - 1 / 20
+     - 1 / 13
+   * - setup at SS, TT, FF
+     - +14.0, +122.6, +180.4 ps
+     - +14.7, +126.9, +183.4 ps
+   * - hold at SS, TT, FF
+     - +6.3, +7.4, +5.1 ps
+     - +9.2, +8.8, +5.1 ps
+   * - worst hold at FF
+     - ``u_regs/g_joint[9].value[19]`` to ``g_joint[11].value[13]`` SI
+     - ``u_regs/g_joint[9].value[10]`` to ``g_joint[11].value[12]`` SI
+   * - ``clk_core`` port skew at SS
+     - 13.0 ps
+     - 13.5 ps
+   * - power at TT on the workload
+     - 65.44 mW
+     - 65.44 mW
+   * - regfile ports (own check)
+     - +14.6 ps
+     - +16.3 ps
+
+The views, the release run and the routed clock report above were made on
+the recording run's layout, not on this one.
+
+CI
+--
+
+``bash .ci/run`` with an empty home on a clean clone of ``54f8c30`` (the
+records and the clock tree options of runs/014, off by default): 8 passed,
+0 failed, 28 minutes beside this build's sign-off.

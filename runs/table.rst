@@ -232,3 +232,12 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      -
      -
+   * - 013 clean checkout of release 1.1, variant eco (1 setup and 13 hold swaps), sign-off compared with the record
+     - 093bd39
+     - sign-off
+     - +14.7
+     - 0
+     - +5.1
+     - 0
+     - 0 judged markers
+     - 13,968

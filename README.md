@@ -22,8 +22,9 @@ north-east corner.
 FF, passes every check except one goal: the throughput figure
 `validate_cycles` is 552 against the specification's 544, after four
 attempts in the RTL. That item stands in `signoff/pending`, so the verdict of
-the sign-off command is SIGNOFF OPEN, not SIGNOFF PASS: 26 checks passed and
-the goals are open in the recording run of runs/013. Every target of the
+the sign-off command is SIGNOFF OPEN, not SIGNOFF PASS: 28 checks passed,
+the lock and the record among them, and the goals are open in the
+clean-checkout build of release 1.1 (runs/013). Every target of the
 layout that the sign-off command holds is met on the routed block: timing
 with extracted parasitics, slew and capacitance, clock port skew, DRC, LVS,
 routing, static IR drop, and the project's own checks pass. The clock tree's
@@ -43,7 +44,8 @@ check fails on any pin that differs from the committed map in edge,
 position, layer or shape. The map changed from release 1.0 and is fixed from
 release 1.1 on.
 
-The figures below come from runs/013: a clean clone of commit `00f46b2`
+The figures below come from the recording run of runs/013: a clean clone
+of commit `00f46b2`
 built with `make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`,
 which took commit `48f9067` during detailed routing, before its ECO stage.
 That commit changes the ECO stage, the view scripts and documents only, so
@@ -96,9 +98,14 @@ The repository carries no tags; each release is named by its commit.
   from a free-tree flop to one behind the register bank's clock gate), and
   runs/010, its record, was not a clean-checkout build (its global route was
   run again after a commit made mid-run).
-* **Release 1.1** is to be named on commit `093bd39` (the flow inputs of
-  runs/013 with the pending text updated) once a clean checkout of it gives
-  the verdict above; that build was still running at this commit. It keeps
+* **Release 1.1** is commit `093bd39`. A clean checkout of it, with
+  `make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco`, gave SIGNOFF OPEN: 28
+  passed, lock and record passed, only the throughput goal open, and the own
+  checks passed (runs/013). Its detailed route did not repeat the recording
+  run's exactly (719,427 against 719,385 um of wire), so its slacks differ
+  by up to 3 ps, within the record's tolerances. The release run
+  (`--release`) on the recording run's layout fails only on the open
+  throughput goal, since a release allows nothing open. Release 1.1 keeps
   the frozen RTL, the outline and the locked limits of 1.0, and changes:
   * the pin map: every pin has a designed place, written by
     `flow/pin_map.tcl` and frozen in `flow/pin_map.csv`; `clk_core` now
@@ -155,7 +162,7 @@ and installs the plain Debian packages it calls.
 | `make views-check-spoiled SIGNOFF_VARIANT=eco` | both checks on spoiled copies of the views, each of which must fail |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-A clean build to sign-off takes about three and a half hours on eight
+A clean build to sign-off takes three and a half to four hours on eight
 threads, two of them in detailed routing (37 GB at its peak). Flow results are in
 `build/flow/results/asap7/cardinal_rrt/<variant>/`.
 
