@@ -206,7 +206,7 @@ against release 1.0:
      - 21.8 to 60.4 ps, missed
      - 25 to 42 ps
    * - hold buffers (own check)
-     - the issue's aim: no more than 1.0's 1,309
+     - no more than release 1.0's 1,309 (the release's aim)
      - 1,317 (96.0 um2, 0.69% of cell area), 8 over
      - 1,309
    * - power at TT on the workload
