@@ -321,6 +321,82 @@ alone before any RTL was written. Every case was worked by hand.
        extend and the stop. Timing is judged at placement.
      - The placement of this RTL
 
+One collision lane
+------------------
+
+The change of ``COLLISION_LANES`` from two to one was reviewed against the
+requirements and the specification alone, with worked cases at one lane for
+the pass schedule, the kinematics' overlap with a check of 16 passes, the
+sphere-load hold-off, the check tag, the prepared extend, the register file's
+read fan-out and the floorplan. The review found no functional fault. Its
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - low
+     - At one lane nothing writes register-file entries 36 to 47, so 192
+       scan flops, 12 clock gates and their inputs to the six read
+       multiplexers do no work.
+     - Kept, because the file has 48 entries at every lane count and the
+       RTL still builds at two and four. The specification's register-file
+       table marks the entries unused at one lane.
+     - Synthesis of the one-lane RTL (runs/015)
+   * - L2
+     - low
+     - The check's second sphere-load cycle presents entry 36 on port 5 and
+       drops the data. The entry is never written, so a four-state run sees
+       X on port 5 in that cycle.
+     - Kept, because the data is never captured. The specification states
+       it.
+     - ``make xprop`` on the one-lane RTL: 0 unknown control outputs
+   * - L3
+     - low
+     - ``rrt_regs`` takes the lane count and never uses it, and no register
+       reports it, so software cannot derive the cycle target of 1088 / L
+       from the block.
+     - A read-only CONFIG register at 0x02C reports L in bits 2:0. The
+       testbench reads it for the lane figure of the throughput goal.
+     - ``protect`` (CONFIG read, write ignored), ``resets`` (reset value),
+       ``workload`` (``FIGURE collision_lanes 1``)
+   * - L4
+     - medium
+     - The kinematics' last pass is ready 216 cycles after the start at one
+       lane, against the 144 that the specification gave for two.
+     - The specification gives the figure for each lane count.
+     - Kinematics unit bench at one lane (pass 15 ready after 216 cycles)
+   * - L5
+     - medium
+     - The throughput section gives 512 cycles a check, a target of 544 and
+       a 32-cycle margin, the two-lane values, and states that the figure
+       misses its target.
+     - Rewritten for one lane: 1,024 cycles a check, a target of 1,088 and
+       a 64-cycle margin, with the measured figure.
+     - ``workload``: ``validate_cycles`` 1,061
+   * - L6
+     - low
+     - The register-file table, the placement text and the planned size
+       still describe two lanes. The sphere-load hold lasts eleven cycles,
+       not the ten stated.
+     - Rewritten for one lane, with the one-lane synthesis count and the
+       ground that the second lane took.
+     - Synthesis and placement of runs/015
+
+The review's worked cases of the pass schedule, the overlap, the hold-off,
+the check tag and the counter widths found them sound at one lane. The guard
+that stops a finished check from loading the next configuration's pass 0
+(``load_pass < PASSES``) now matters where it never did at two lanes, and the
+bench's runs pass through it. The review's own throwaway benches are not part
+of the project. The eleven-cycle hold was measured there only, and no project
+test checks its length.
+
 Not changed
 -----------
 

@@ -262,6 +262,11 @@ set, and the write sets STATUS.REJECTED instead.
      - RW, guarded
      - 0
      - seed bits 63:32
+   * - 0x02C
+     - CONFIG
+     - RO
+     - L
+     - 2:0 collision lanes L of the build (``COLLISION_LANES``, 1 in this block)
    * - 0x030
      - ITERATIONS
      - RO

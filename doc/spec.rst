@@ -298,9 +298,14 @@ are a sequencer fault, caught by an assertion in ``rrt_regfile`` that is active 
    * - 30 to 32
      - position p
    * - 33 to 44
-     - sphere centres of one pass, lane l in 33 + 3l to 35 + 3l
+     - sphere centres of one pass, lane l in 33 + 3l to 35 + 3l (33 to 35
+       at one lane, and 36 to 44 unused)
    * - 45 to 47
      - unused
+
+At one lane entries 36 to 47 have no writer. They stay, because the file has
+48 entries at every lane count, and cost 192 flops and 12 clock gates. The
+check's second load cycle reads entry 36 on port 5 and drops the data.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +356,11 @@ A lane has an operand stage, two multiply stages (Booth partial products
 compressed to carry-save form together with the rounding constant, then their
 carry-propagate sum and saturation) and an accumulate stage with saturation.
 The schedule folds the identity start of joint 0 exactly, so every lane count
-needs 399 operations. Pass 0 is ready 36 cycles after the start at two lanes
-(35 at one lane, 52 at four), and the last pass 144 cycles after it.
+needs 399 operations. At one lane pass 0 is ready 35 cycles after the start,
+and pass 15 216 cycles after it when the collision unit takes every pass at
+once (36 and 144 at two lanes, 52 at four). In a check the schedule waits at
+each pass barrier, so every pass is ready long before its 64 obstacle slots
+begin.
 
 Search unit
 ~~~~~~~~~~~
@@ -412,12 +420,15 @@ however many slots are in flight when it is seen.
 Throughput
 ~~~~~~~~~~
 
-With 16 spheres and 64 obstacles, a full check is 16 x 64 / L cycles, 512 at
-two lanes. The figure ``validate_cycles`` is 1,024 times the busy cycles
-divided by the sphere-obstacle pairs tested, where busy cycles run from each
-query's goal beat to its last path beat as seen at the ports, summed over the
-workload, and the pairs come from the status counter. The target is 1088 / L,
-544 at two lanes, which leaves 32 cycles of overhead for each full check.
+The block is built with one collision lane (``COLLISION_LANES`` = 1), the
+count whose trial synthesis came nearest the planned size. With 16 spheres and
+64 obstacles a full check is 16 x 64 / L cycles, 1,024 at one lane (512 at
+two). The figure ``validate_cycles`` is 1,024 times the busy cycles divided by
+the sphere-obstacle pairs tested, where busy cycles run from each query's goal
+beat to its last path beat as seen at the ports, summed over the workload, and
+the pairs come from the status counter. The target is 1088 / L cycles, so that
+``validate_cycles`` times L is at most 1,088 at any lane count. At one lane
+that leaves 64 cycles of overhead for each full check (32 at two lanes).
 
 This implementation overlaps the kinematics of each pass with the previous
 pass, and overlaps the following across validations:
@@ -436,8 +447,8 @@ pass, and overlaps the following across validations:
   once the check has loaded its first pass, and the next step's kinematics
   starts as soon as the unit is free. When Q passes, the next check starts
   at once and Q is inserted beside it. A hit on Q stops both. The
-  step's reads of ports 4 and 5 hold the check's sphere loading off for ten
-  cycles.
+  step's reads of ports 4 and 5 hold the check's sphere loading off for
+  eleven cycles.
 * A check ends in the cycle that its first hit is seen, and the slots still
   in flight are dropped. The hit stops the kinematics and clears the CORDIC
   pipeline at once. The stopped run's last MAC writes land within five
@@ -459,10 +470,12 @@ pass, and overlaps the following across validations:
 
 After a hit, about 42 cycles still pass from the result to the next check's
 first obstacle slot, since the kinematics needs about 41 cycles from its start
-to pass 0 and the sphere load. With that and the 8 cycles from the last slot
-of a clean check to its result, the overhead still exceeds the 32-cycle
-margin, so the measured figure is above the target. The measured figure is
-given in the README with the run that produced it.
+to pass 0 and the sphere load, and a clean check takes 8 more cycles from its
+last slot to its result. These costs are the same in cycles at every lane
+count. At two lanes they exceeded the 32-cycle margin (552 against 544). At
+one lane the margin is 64 cycles and the workload measures 1,061 against the
+target of 1,088 (413,382 busy cycles over 398,773 pairs in 14 queries). The
+README gives the figure with the run that produced it.
 
 Clocks, resets and scan
 -----------------------
@@ -606,9 +619,12 @@ and the die 226.044 x 181.710 um, with the keep-out included in the core. A
 later netlist keeps this outline, and the utilization that it reaches is
 reported with the floorplan and given in the README with its run.
 
-The planned size is about 100,000 cells at two lanes. Trial synthesis gave
-about twice the first estimate of 50,000 cells at every lane count, so the
-estimate was revised. The count by unit of the routed netlist is in the
+The planned size is about 100,000 cells at one lane. Trial synthesis gave
+95,159 cells at one lane, 100,682 at two and 111,967 at four (runs/001),
+about twice the first estimate of 50,000 at every lane count, so the estimate
+was revised and the block is built at one lane, the count nearest it. The
+frozen RTL synthesizes to 101,304 cells at one lane (runs/015, before scan),
+against 106,688 at two. The count by unit of the routed netlist is in the
 README.
 
 Placement

@@ -49,9 +49,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export POST_SYNTH_TCL = $(FLOW_DIR)/stage_end.tcl
 
-# The kinematics schedule is a constant table (128 x 99 bits) that Yosys infers
-# as a ROM before mapping it to gates. Real storage is in the SRAM macros.
-export SYNTH_MEMORY_MAX_BITS = 16384
+# The kinematics schedule is a constant table (256 x 99 bits at one collision
+# lane, 128 x 99 at two) that Yosys infers as a ROM before mapping it to gates.
+# Real storage is in the SRAM macros.
+export SYNTH_MEMORY_MAX_BITS = 32768
 
 # Yosys maps to LVT and RVT only, leaving SLVT to timing repair, and never to
 # scan flops, which come in after the floorplan.
@@ -69,6 +70,14 @@ export DIE_AREA = 0 0 226.044 181.71
 export KEEPOUT_UM = 20
 export SYNC_MODULES = rrt_sync
 
+# A fence of the register file for global placement (x0 y0 x1 y1 in um), off
+# when empty. At one lane the placer puts the collision lane into the
+# south-west corner and fills the ground beside it with the kinematics.
+# Fences of the register file over that ground (40 30 95 90) and east of it
+# (60 45 125 105) cost 41 and 44 ps of setup at placement on its reads into
+# MAC lane 3 and the search key (runs/015), so the register file is left to
+# the timing-driven placer.
+export REGFILE_FENCE_UM ?=
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 # Every signal pin has a fixed place from the pin map, so the flow runs no pin
@@ -117,14 +126,14 @@ export HOLD_SLACK_MARGIN = 10
 export SRAM_CLOCK_LEAD_PS = 40
 # Late branches: a clock gate whose registers still arrive late after the gate
 # balance moves one level up the tree, and late free leaves get a driver of
-# their own fed from an earlier net (flow/clock_late_leaves.tcl). Off in
-# release 1.1, whose layout was built without it; runs/014 gives its trial at
-# the clock tree stage.
-export CLOCK_LATE_REPAIR ?= 0
-# SRAM branches whose lead at FF ends more than 8 ps from SRAM_CLOCK_LEAD_PS
-# get delay buffers (early) or a net within 30 um (late)
-# (flow/clock_sram_trim.tcl). Off in release 1.1; runs/014 gives its trial.
-export SRAM_CLOCK_TRIM ?= 0
+# their own fed from an earlier net (flow/clock_late_leaves.tcl). SRAM
+# branches whose lead at FF ends more than 8 ps from SRAM_CLOCK_LEAD_PS get
+# delay buffers (early) or a net within 30 um (late) (flow/clock_sram_trim.tcl).
+# Both are on from release 1.2: on its placement they took the skew at TT and
+# FF from 37 to 29 ps and six of the seven SRAM leads into range, for 160 more
+# hold buffers (runs/015). Release 1.1 was built with both off.
+export CLOCK_LATE_REPAIR ?= 1
+export SRAM_CLOCK_TRIM ?= 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

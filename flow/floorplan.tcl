@@ -56,3 +56,27 @@ foreach row [$block getRows] {
         odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
     }
 }
+
+# REGISTER FILE FENCE
+# The register file is fenced for global placement only, over the ground that
+# the second collision lane took at two lanes, next to its readers.
+# global_place_post.tcl removes the fence again, because repair and clock
+# buffers join no group and would be legalised outside it, away from their
+# loads.
+if {[info exists ::env(REGFILE_FENCE_UM)] && [llength $::env(REGFILE_FENCE_UM)] == 4} {
+    lassign $::env(REGFILE_FENCE_UM) fence_x0 fence_y0 fence_x1 fence_y1
+    set fence [odb::dbRegion_create $block regfile_fence]
+    $fence setRegionType EXCLUSIVE
+    odb::dbBox_create $fence [um_to_dbu $fence_x0] [um_to_dbu $fence_y0] [um_to_dbu $fence_x1] [um_to_dbu $fence_y1]
+    set group [odb::dbGroup_create $fence regfile]
+    set fenced_area 0
+    foreach inst [$block getInsts] {
+        if {![string match u_regfile/* [$inst getName]]} continue
+        $group addInst $inst
+        set master [$inst getMaster]
+        incr fenced_area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    set box_area [expr {double([um_to_dbu [expr {$fence_x1 - $fence_x0}]]) * [um_to_dbu [expr {$fence_y1 - $fence_y0}]]}]
+    puts [format "FENCE regfile cells=%d box=%s density=%.2f" [llength [$group getInsts]] $::env(REGFILE_FENCE_UM) \
+        [expr {$fenced_area / $box_area}]]
+}

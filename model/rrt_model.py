@@ -1,4 +1,20 @@
-LANES_DEFAULT = 2
+import os
+import re
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+DESIGN_TOP = os.path.normpath(os.path.join(HERE, os.pardir, "rtl", "cardinal_rrt.v"))
+
+
+def design_lanes(path=DESIGN_TOP):
+    """COLLISION_LANES as the top module sets it."""
+    with open(path) as source:
+        found = re.search(r"^\s*parameter\s+COLLISION_LANES\s*=\s*(\d+)\b", source.read(), re.MULTILINE)
+    if found is None:
+        raise RuntimeError("no 'parameter COLLISION_LANES = N' in %s" % path)
+    return int(found.group(1))
+
+
+LANES_DEFAULT = design_lanes()
 OUTCOME_NONE, OUTCOME_PATH, OUTCOME_TREE_FULL, OUTCOME_ITER_LIMIT, OUTCOME_INVALID = 0, 1, 2, 3, 4
 
 TREE_START = 0

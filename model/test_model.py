@@ -2,10 +2,13 @@ import math
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rrt_model as m
+
+LANES = m.LANES_DEFAULT
 
 
 # SCENES
@@ -198,6 +201,33 @@ def test_fk_against_float():
     assert worst <= 16, worst
 
 
+# LANES
+
+def test_design_lanes():
+    assert LANES in (1, 2, 4)
+    with tempfile.TemporaryDirectory() as folder:
+        top = os.path.join(folder, "cardinal_rrt.v")
+        with open(top, "w") as out:
+            out.write("module cardinal_rrt #(\n    parameter COLLISION_LANES = 4\n) ();\nendmodule\n")
+        assert m.design_lanes(top) == 4
+
+        with open(top, "w") as out:
+            out.write("module cardinal_rrt ();\nendmodule\n")
+        try:
+            m.design_lanes(top)
+        except RuntimeError:
+            pass
+        else:
+            raise AssertionError("a top without COLLISION_LANES was read")
+
+        try:
+            m.design_lanes(os.path.join(folder, "missing.v"))
+        except OSError:
+            pass
+        else:
+            raise AssertionError("a missing top was read")
+
+
 # COLLISION
 
 def test_collision_pairs():
@@ -221,11 +251,11 @@ def test_collision_pairs():
         assert m.check(scene, q) == (True, expected), lanes
 
     # Touching spheres do not hit.
-    scene.lanes = 2
+    scene.lanes = LANES
     scene.obstacles = [(1024, 0, 300, 200)]
     assert m.check(scene, q) == (False, 16)
     scene.obstacles = [(1024, 0, 299, 200)]
-    assert m.check(scene, q) == (True, 2)
+    assert m.check(scene, q) == (True, LANES)
 
 
 def test_validate_limits_first():
@@ -234,7 +264,7 @@ def test_validate_limits_first():
     scene.upper[3] = 0x2000
     assert m.validate(scene, [0x0800, 0, 0, 0x2001, 0, 0, 0]) == (False, 0)
     assert m.validate(scene, [0x0800, 0, 0, 0x2000, 0, 0, 0]) == (True, 16)
-    assert m.validate(scene, [0x4000, 0, 0, 0x1000, 0, 0, 0]) == (False, 2)
+    assert m.validate(scene, [0x4000, 0, 0, 0x1000, 0, 0, 0]) == (False, LANES)
 
     # A range across the wrap point.
     scene.lower[3] = 0xF000
@@ -331,12 +361,12 @@ def test_invalid_endpoint():
     result = m.run_query(scene, [0x0800] + [0] * 6, [0x4000] + [0] * 6, trace)
     assert result.outcome == m.OUTCOME_INVALID
     assert result.path == [] and result.path_length == 0 and result.iterations == 0
-    assert result.pairs == 16 + 2
+    assert result.pairs == 16 + LANES
     assert [t[0] for t in trace] == ["validate", "validate", "outcome"]
 
     trace = []
     result = m.run_query(scene, [0x4000] + [0] * 6, [0x0800] + [0] * 6, trace)
-    assert result.outcome == m.OUTCOME_INVALID and result.pairs == 2
+    assert result.outcome == m.OUTCOME_INVALID and result.pairs == LANES
     assert [t[0] for t in trace] == ["validate", "outcome"]
 
     scene.lower[0] = 0

@@ -1,6 +1,6 @@
 // Cardinal-RRT: one RRT-Connect motion-planning engine.
 module cardinal_rrt #(
-    parameter COLLISION_LANES = 2
+    parameter COLLISION_LANES = 1
 ) (
     input  wire         clk_core,
     input  wire         rst_core_n,

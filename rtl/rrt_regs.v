@@ -42,6 +42,7 @@ module rrt_regs #(
 );
 
     localparam [31:0] BLOCK_ID = 32'h43525254;
+    localparam [2:0]  LANE_COUNT = LANES;
     localparam [15:0] STEP_SIZE_RESET = 16'h0400;
     localparam [15:0] ITER_LIMIT_RESET = 16'h0400;
     localparam [31:0] SEED_LO_RESET = 32'h00000001;
@@ -321,6 +322,7 @@ module rrt_regs #(
             4'd8: page0_value = {16'd0, iter_limit_q};
             4'd9: page0_value = seed_lo_q;
             4'd10: page0_value = seed_hi_q;
+            4'd11: page0_value = {29'd0, LANE_COUNT};
             4'd12: page0_value = {15'd0, iterations};
             4'd13: page0_value = {6'd0, nodes_goal, 6'd0, nodes_start};
             4'd14: page0_value = pairs;

@@ -42,6 +42,7 @@ module cardinal_rrt_tb;
   localparam logic [11:0] ADDR_CONTROL   = 12'h004;
   localparam logic [11:0] ADDR_IRQ       = 12'h00C;
   localparam logic [11:0] ADDR_OBS_CLEAR = 12'h010;
+  localparam logic [11:0] ADDR_CONFIG    = 12'h02C;
   localparam logic [11:0] ADDR_PAIRS     = 12'h038;
 
   localparam logic [31:0] ID_VALUE = 32'h43525254;
@@ -942,6 +943,8 @@ module cardinal_rrt_tb;
             note($sformatf("validate_cycles: %0d busy cycles over %0d queries, %0d pairs", busy_sum,
                            measured_queries, pairs_sum));
             $display("FIGURE validate_cycles %0d", figure);
+            access(1'b0, ADDR_CONFIG, 32'h0);
+            $display("FIGURE collision_lanes %0d", access_rdata[2:0]);
             if (arg != 0 && figure > longint'(arg))
               fail($sformatf("validate_cycles %0d above the bound of %0d", figure, arg));
           end

@@ -67,6 +67,7 @@ GOAL_BIAS = 0x01C
 ITER_LIMIT = 0x020
 SEED_LO = 0x024
 SEED_HI = 0x028
+CONFIG = 0x02C
 ITERATIONS = 0x030
 NODES = 0x034
 PAIRS = 0x038
@@ -87,8 +88,13 @@ CYCLES_ACCESS = 34
 CYCLES_CHECK = 45
 CYCLES_SEARCH = 12
 
-# validate_cycles of the workload as measured on the frozen RTL, held as its bound
-VALIDATE_CYCLES = 552
+# validate_cycles of the workload as measured on the frozen RTL at one collision
+# lane, held as its bound
+VALIDATE_CYCLES = 1061
+
+# Collision lanes
+LANES = model.LANES_DEFAULT
+PASSES = model.SPHERES // LANES
 
 
 # PSEUDO-RANDOM NUMBERS
@@ -733,7 +739,7 @@ def is_path(result, analysis):
 
 def reset_values(obstacles=0):
     values = [(ID, ID_VALUE), (CONTROL, 0), (STATUS, 0), (IRQ, 0), (OBS_CLEAR, 0), (OBS_COUNT, obstacles),
-              (STEP_SIZE, 0x0400), (GOAL_BIAS, 0), (ITER_LIMIT, 0x0400), (SEED_LO, 1), (SEED_HI, 0),
+              (STEP_SIZE, 0x0400), (GOAL_BIAS, 0), (ITER_LIMIT, 0x0400), (SEED_LO, 1), (SEED_HI, 0), (CONFIG, LANES),
               (ITERATIONS, 0), (NODES, 0), (PAIRS, 0), (DROPPED_BEATS, 0)]
     values += [(0x100 + 4 * j, 0x7FFF8000) for j in range(7)]
     values += [(0x200 + 8 * i, 0) for i in range(7)]
@@ -939,7 +945,9 @@ def run_reset_task():
     query(st, scene, start2, goal2)
 
     st.note("core reset during the search of a query")
-    start3, goal3 = pick(rng, scene, lambda r, a: is_path(r, a) and a.cycles > 6000)
+    # With four lanes a query of this scene seldom runs 6,000 cycles, so the
+    # search goes on for longer.
+    start3, goal3 = pick(rng, scene, lambda r, a: is_path(r, a) and a.cycles > 6000, tries=1000)
     result3, analysis3 = expect(st, scene, start3, goal3)
     send(st, start3, goal3)
     st.begun += 1
@@ -1792,6 +1800,27 @@ def boundary_query(rng, scene, start, goal, plan):
     return copy_scene(scene, obstacles=obstacles)
 
 
+def planned_roots(plan):
+    """(valid, pairs) of the start check, then of the goal check if the start passes, under a boundary
+    plan: a root with no planned hit tests every pair, one with hits stops at the slot of the earliest."""
+    count = sum(2 if kind == 0 else 1 for _, _, kind in plan)
+    slots = ([], [])
+    obstacle = 0
+    for root, sphere, kind in plan:
+        if kind == 1:
+            slots[root].append(sphere // LANES * count + obstacle)
+        obstacle += 2 if kind == 0 else 1
+
+    decided = []
+    for root in (0, 1):
+        if not slots[root]:
+            decided.append((True, model.SPHERES * count))
+            continue
+        decided.append((False, LANES * (min(slots[root]) + 1)))
+        break
+    return decided
+
+
 def boundary_cases(st, previous):
     """Start and goal of a probe arm on the exact collision boundary of obstacles, so that a unit of
     error in any coordinate of any sphere centre changes a check."""
@@ -1801,11 +1830,13 @@ def boundary_cases(st, previous):
     pairs = [(configs[c], configs[c + 4]) for c in (0, 1, 2, 3, 8, 9, 10, 11)]
     everywhere = [(root, k, 0) for root in (0, 1) for k in range(model.SPHERES)]
 
-    # Both roots with a boundary pair on every sphere, the goal hitting in the last slot. The
-    # roots of a query are four angle kinds apart on every joint, so that no two spheres meet.
+    # Both roots with a boundary pair on every sphere, the goal hitting in the last slot, on each
+    # lane of the last pass in turn (sphere 15 alone at one lane). The roots of a query are four
+    # angle kinds apart on every joint, so that no two spheres meet.
     for n, (start, goal) in enumerate(pairs):
         plan = [everywhere[i] for i in sorted(range(len(everywhere)), key=lambda i: rng.next())]
-        scene = boundary_query(rng, probe, start, goal, plan + [(1, 14 + n % 2, 1)])
+        last = model.SPHERES - LANES + n % LANES
+        scene = boundary_query(rng, probe, start, goal, plan + [(1, last, 1)])
         require(scene is not None, "no boundary obstacles for pair %d" % n)
         count = len(scene.obstacles)
         decided = (model.validate(scene, start), model.validate(scene, goal))
@@ -1814,21 +1845,26 @@ def boundary_cases(st, previous):
         query(st, scene, start, goal)
         previous = scene
 
-    # Small odd obstacle counts, hits in the first slot, and a lane-1 hit ahead
-    # of a lane-0 hit, with the pairs of the check that hits. A start that hits
+    # Small odd obstacle counts, first-slot hits on the last lane of pass 0,
+    # and two goal hits in one check where the earlier slot must win: sphere 11
+    # ahead of sphere 10 on a later obstacle, and sphere 6 ahead of sphere 7.
+    # At one lane spheres 10 and 11 fall in passes of their own, so the hit in
+    # the later pass has the lower obstacle index; the last plan puts both of
+    # its hits on sphere 6, in consecutive slots of one pass. A start that hits
     # in the first slot of pass 0 needs only pass 0 of the kinematics, so that
     # query must end within the 144 cycles the kinematics takes for every pass.
-    plans = (([(0, 1, 1)], 0, 2, 144),
-             ([(0, 7, 1)], 0, 2 * 3 + 2, 0),
-             ([(1, 1, 1), (0, 3, 0)], 1, 2, 0),
-             ([(0, 5, 2), (1, 11, 1), (1, 10, 1)], 1, 2 * 3 * 5 + 4, 0),
-             ([(1, 6, 1), (1, 7, 1), (0, 13, 2)], 1, 2 * 3 * 3 + 2, 0))
-    for n, (plan, root, pairs_hit, limit) in enumerate(plans):
+    second_hit = 7 if LANES > 1 else 6
+    plans = (([(0, LANES - 1, 1)], 144),
+             ([(0, 7, 1)], 0),
+             ([(1, LANES - 1, 1), (0, 3, 0)], 0),
+             ([(0, 5, 2), (1, 11, 1), (1, 10, 1)], 0),
+             ([(1, 6, 1), (1, second_hit, 1), (0, 13, 2)], 0))
+    for n, (plan, limit) in enumerate(plans):
         start, goal = pairs[n]
         scene = boundary_query(rng, probe, start, goal, plan)
         require(scene is not None, "no boundary obstacles for plan %d" % n)
-        decided = [model.validate(scene, start), model.validate(scene, goal)][:root + 1]
-        planned = [(True, 16 * len(scene.obstacles))] * root + [(False, pairs_hit)]
+        planned = planned_roots(plan)
+        decided = [model.validate(scene, start), model.validate(scene, goal)][:len(planned)]
         require(decided == planned, "boundary plan %d not decided as planned" % n)
         change_scene(st, previous, scene)
         query(st, scene, start, goal, limit)
@@ -1850,10 +1886,11 @@ def boundary_cases(st, previous):
     for start, goal in pairs[5:7]:
         spheres = 0
         for sphere in range(model.SPHERES):
-            scene = boundary_query(rng, heavy, start, goal, [(0, sphere, 2), (0, sphere, 1)])
+            plan = [(0, sphere, 2), (0, sphere, 1)]
+            scene = boundary_query(rng, heavy, start, goal, plan)
             if scene is None:
                 continue
-            require(model.validate(scene, start) == (False, 4 * (sphere // 2) + 4), "heavy sphere %d not hit" % sphere)
+            require([model.validate(scene, start)] == planned_roots(plan), "heavy sphere %d not hit" % sphere)
             change_scene(st, previous, scene)
             query(st, scene, start, goal)
             previous = scene
@@ -1869,10 +1906,12 @@ def run_protect():
     load_scene(st, scene, readback=True)
     rng = Random(0x11)
 
-    st.note("ID, unlisted addresses, address bits 1:0, write-only and W1C registers")
+    st.note("ID, CONFIG, unlisted addresses, address bits 1:0, write-only and W1C registers")
     for addr in (0x000, 0x001, 0x002, 0x003):
         st.read(addr, ID_VALUE)
-    for addr in (0x02C, 0x040, 0x0FC, 0x11C, 0x1FC, 0x238, 0x2FC, 0x380, 0x3FC, 0x7F0, 0xFFC):
+    st.write(CONFIG, 0xFFFFFFFF)
+    st.read(CONFIG, LANES)
+    for addr in (0x040, 0x044, 0x0FC, 0x11C, 0x1FC, 0x238, 0x2FC, 0x380, 0x3FC, 0x7F0, 0xFFC):
         st.write(addr, 0xFFFFFFFF)
         st.read(addr, 0)
     st.read(IRQ, 0)
@@ -2009,7 +2048,7 @@ def placed_hit(scene, start, goal, kind, last, count):
         if k != kind:
             continue
         clear = [cfg for cfg in passed if cfg != target][:checks.index((k, target, valid)) + 1]
-        spheres = (14, 15) if last else (0, 1)
+        spheres = range(model.SPHERES - LANES, model.SPHERES) if last else range(LANES)
         for sphere in spheres:
             obstacle = sphere_obstacle(scene, target, sphere, clear, alone=last)
             if obstacle is None:
@@ -2064,7 +2103,8 @@ def run_hits():
 
     # With the probe arm every sphere moves with joint 0, so one obstacle can
     # hit the first sphere of one configuration and miss the roots.
-    st.note("probe arm: first check of each kind hit in the first slot of pass 0 or the last slot of pass 7")
+    st.note("probe arm: first check of each kind hit in the first slot of pass 0 or the last slot of pass %d"
+            % (PASSES - 1))
     rng = Random(0x4175)
     probe = copy_scene(probe_scene(rng), step_size=0x0900, iter_limit=8)
     previous = copy_scene(probe, obstacles=[FAR[0]])
@@ -2115,7 +2155,7 @@ def run_hits():
             add(events_of(scene, start, goal)[2])
             previous = scene
 
-    # One far obstacle, so that every check is eight slots long and passes,
+    # One far obstacle, so that every check is one slot a pass and passes,
     # and the goal tree fills in one connection while the search of the next
     # extend may still scan it.
     st.note("one far obstacle, one long connection: TREE_FULL in the connect, then the next task at once")

@@ -4,6 +4,5 @@
 lint_off -file "*/platforms/asap7/verilog/stdcell/*"
 
 // ports kept for the integration, and address bits 1:0 that the map ignores
-lint_off -rule UNUSEDPARAM -file "*/rtl/rrt_regs.v" -match "*LANES*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/rrt_regs.v" -match "*acc_addr*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/rrt_task_in.v" -match "*task_data*"

@@ -17,6 +17,12 @@ rtl="$root/rtl/rrt_task_in.v $root/rtl/rrt_obs_in.v $root/rtl/rrt_path_out.v
 models="$root/models/fakeram_256x128.v $root/models/fakeram_256x64.v $root/models/fakeram7_128x64.v"
 srams="$root/rtl/rrt_sram_256x128.v $root/rtl/rrt_sram_256x64.v $root/rtl/rrt_sram_128x64.v $models"
 
+# The design's lane count, for the register bank's CONFIG word
+lanes=$(python3 -c "import sys; sys.path.insert(0, '$tests/../../model'); import rrt_model; print(rrt_model.design_lanes('$root/rtl/cardinal_rrt.v'))") || {
+    echo "FAIL lanes: no COLLISION_LANES in $root/rtl/cardinal_rrt.v"
+    exit 1
+}
+
 # An optional argument keeps only the checks whose name contains it.
 only=${1:-}
 wanted() {
@@ -69,7 +75,7 @@ bench obs_in_lag2 -Ptb_rrt_obs_in.BUSY_LAG=2 "$tests/tb_rrt_obs_in.v" $root/rtl/
 
 bench path_out "$tests/tb_rrt_path_out.v" $root/rtl/rrt_path_out.v -- +seed=41
 
-bench regs "$tests/tb_rrt_regs.v" $root/rtl/rrt_regs.v $root/rtl/rrt_clock_gate.v "$cells" -- +seed=51
+bench regs -Ptb_rrt_regs.LANES=$lanes "$tests/tb_rrt_regs.v" $root/rtl/rrt_regs.v $root/rtl/rrt_clock_gate.v "$cells" -- +seed=51
 
 # The crossing runs with ideal synchronizers and with a model whose first
 # stage resolves a late input change at random.

@@ -2,6 +2,7 @@
 `timescale 1ps/1ps
 module tb_rrt_regs;
 
+    parameter integer LANES = 1;
     localparam integer PERIOD = 938;
 
     integer seed;
@@ -60,7 +61,9 @@ module tb_rrt_regs;
     wire [255:0] sphere_oz;
     wire [255:0] sphere_r;
 
-    rrt_regs dut (
+    rrt_regs #(
+        .LANES (LANES)
+    ) dut (
         .clk         (clk),
         .rst         (rst),
         .acc_valid   (acc_valid),
@@ -135,6 +138,7 @@ module tb_rrt_regs;
         reset_value[9] = 32'h1;
         kind[10] = 1;
         mask[10] = 32'hFFFFFFFF;
+        kind[11] = 3;
         for (word = 12; word < 16; word = word + 1) begin
             kind[word] = 3;
         end
@@ -181,6 +185,7 @@ module tb_rrt_regs;
                 1: expected_read = {31'd0, model_run};
                 2: expected_read = {5'd0, path_length, 9'd0, model_rejected, model_done, busy | model_starting, 1'b0, outcome};
                 5: expected_read = {24'd0, obs_count};
+                11: expected_read = LANES;
                 12: expected_read = {15'd0, iterations};
                 13: expected_read = {6'd0, nodes_goal, 6'd0, nodes_start};
                 14: expected_read = pairs;
