@@ -391,3 +391,11 @@ Software loads the joint limits, link constants, step size, seed and goal-bias
 count, and the obstacle list, then sets CONTROL.RUN and sends tasks. A core
 reset clears CONTROL.RUN and empties the obstacle list, so software must
 reload the scene after it.
+
+From release 1.2 the block has one collision lane, and CONFIG (0x02C) reads
+1. A full check of 64 obstacles takes 1,024 cycles, twice the two-lane
+figure, and the workload averages 1,061 cycles for each 1,024 sphere-obstacle
+pairs against 552 in release 1.1, so one engine validates about half as
+many configurations in a given time. Planning software that budgets a query
+by its pair count must use the one-lane figure. The pins, the register map
+apart from CONFIG, and the protocols are those of release 1.1.

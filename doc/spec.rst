@@ -634,9 +634,20 @@ The four node macros stand along the north edge in back-to-back pairs, start
 tree to the west and goal tree to the east, with the hash macro of each tree
 beside its pair, and their pins face channels that carry their buses. The
 obstacle macro sits at the west edge, next to the obstacle input and the
-collision lanes. The register file is at the centre with the MAC lanes, the
-collision lanes and the distance unit around it. The path output registers
+collision lane. The register file is west of the centre with the MAC lanes,
+the collision lane and the distance unit around it. The path output registers
 line the east edge below the keep-out.
+
+At two lanes the placer put the collision lanes side by side in the
+south-west quarter, below the obstacle macro (lane 1 at x = 6 to 33 um and
+lane 0 at x = 40 to 71 um, both at y = 7 to 43 um). At one lane the remaining
+lane takes the corner (x = 7 to 38 um, y = 8 to 44 um), and the ground east of
+it goes to the kinematics: its schedule and MAC lane 0 now sit at x = 31 to
+73 um, y = 27 to 52 um, between the lane and the register file. The register
+file is left to the timing-driven placer (x = 37 to 91 um, y = 60 to 100 um).
+Fencing it over the freed ground, or east of it, cost about 40 ps of setup at
+placement on its reads into MAC lane 3 and the search key, which sit further
+east (runs/015).
 
 Power grid
 ~~~~~~~~~~

@@ -241,3 +241,48 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      - 0 judged markers
      - 13,968
+   * - 015 one lane, no fence (``lane1``), placement
+     - 2545bde
+     - placement
+     - +17.4
+     - 0
+     - -10.3
+     -
+     -
+     - 12,760
+   * - 015 one lane, register-file fence 40 30 95 90 um (``lane1f``)
+     - 2545bde
+     - placement
+     - -23.2
+     - -52.0
+     - -10.6
+     -
+     -
+     - 12,739
+   * - 015 one lane, register-file fence 60 45 125 105 um (``lane1g``)
+     - 2545bde
+     - placement
+     - -26.6
+     - -118.7
+     - -11.1
+     -
+     -
+     -
+   * - 015 one lane, clock options off (``lane1``)
+     - 2545bde
+     - global route with repair
+     - +0.360 (global route)
+     -
+     - after 77 hold buffers
+     - 0
+     -
+     -
+   * - 015 one lane, both clock options (``lane1t``)
+     - 2545bde
+     - global route with repair
+     - +0.200 (global route)
+     -
+     - after 107 hold buffers
+     - 0
+     -
+     -

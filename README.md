@@ -18,23 +18,29 @@ north-east corner.
 
 ## Status
 
-**The block is not signed off.** Its whole sign-off, both modes at SS, TT and
-FF, passes every check except one goal: the throughput figure
-`validate_cycles` is 552 against the specification's 544, after four
-attempts in the RTL. That item stands in `signoff/pending`, so the verdict of
-the sign-off command is SIGNOFF OPEN, not SIGNOFF PASS: 28 checks passed,
-the lock and the record among them, and the goals are open in the
-clean-checkout build of release 1.1 (runs/013). Every target of the
-layout that the sign-off command holds is met on the routed block: timing
-with extracted parasitics, slew and capacitance, clock port skew, DRC, LVS,
-routing, static IR drop, and the project's own checks pass. The clock tree's
-skew (51.5 ps at SS against the specification's 30 ps) and SRAM clock leads
-miss the specification's clock tree targets, which no sign-off check holds,
-and are listed in `signoff/pending` as well.
+**The block is not signed off.** The current design has one collision lane
+(commit `2545bde`, `COLLISION_LANES` = 1), the count that the sizing rule
+gives. On its RTL the testbench measures `validate_cycles` 1,061 against the
+one-lane target of 1,088, so the throughput goal is met at bench level, and
+the bench, coverage and mutant groups of the sign-off command pass. The
+one-lane layout has been built to global route in trials (runs/015), and its
+clean-checkout sign-off (release 1.2) has not finished: its detailed route
+was still running, with 8 violations left, when these notes were written.
 
-**RTL freeze.** The RTL is frozen at commit `bf4b654`, which prepares the
-next extend during a check (563 to 552 cycles). Later RTL changes need a
-reason from a report, a review or a failing test.
+The last signed-off layout is release 1.1, with two lanes (runs/013): its
+whole sign-off, both modes at SS, TT and FF, passed every check except the
+throughput goal (552 against the two-lane 544), so its verdict was SIGNOFF
+OPEN. The figures of the table below are that two-lane layout's, unless a
+row names another run. The clock tree's skew and the SRAM clock leads miss
+the specification's clock tree targets, which no sign-off check holds, and
+are listed in `signoff/pending`.
+
+**RTL freeze.** The RTL was frozen at commit `bf4b654`. Commit `2545bde`
+changes it for two reasons, given in its message: the lane count, from the
+trial synthesis of runs/001 and the per-lane throughput goal, and a
+read-only CONFIG register that reports the lane count, which the testbench
+reads because the sign-off rules keep it from reaching inside the design.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 **Outline and pins.** The outline is fixed in the floorplan: die
 226.044 x 181.710 um, core 221.724 x 177.390 um, and the floorplan check
@@ -44,15 +50,15 @@ check fails on any pin that differs from the committed map in edge,
 position, layer or shape. The map changed from release 1.0 and is fixed from
 release 1.1 on.
 
-The figures below come from the recording run of runs/013: a clean clone
-of commit `00f46b2`
-built with `make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`,
-which took commit `48f9067` during detailed routing, before its ECO stage.
-That commit changes the ECO stage, the view scripts and documents only, so
-every stage ran once with the flow inputs of `48f9067`. Later commits change
-documents, records and the text of `signoff/pending`, and add the clock tree
-options `CLOCK_LATE_REPAIR` and `SRAM_CLOCK_TRIM`, which are off by default;
-with them off, the tree stage builds the same tree as runs/013 (runs/014).
+The layout figures below come from the recording run of runs/013 (release
+1.1, two lanes): a clean clone of commit `00f46b2` built with
+`make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`, which
+took commit `48f9067` during detailed routing, before its ECO stage. That
+commit changes the ECO stage, the view scripts and documents only. Commit
+`2545bde` changes the RTL to one lane and turns the clock tree options
+`CLOCK_LATE_REPAIR` and `SRAM_CLOCK_TRIM` on, so these figures do not
+describe the one-lane layout. The rows for throughput, coverage and mutants
+are from the one-lane RTL.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -68,19 +74,19 @@ with them off, the tree stage builds the same tree as runs/013 (runs/014).
 | mean insertion delay (specification, Clock tree) | at most 360 / 270 / 220 ps at SS / TT / FF | 345.0 / 254.1 / 203.2 ps | runs/013 | 48f9067 |
 | SRAM clock lead (specification, Clock tree) | 50 to 80 ps at SS, 30 to 50 ps at FF | 28.0 to 99.2 ps at SS, 21.8 to 60.4 ps at FF, **missed**; sign-off hold at the macros' inputs clean | runs/013 | 48f9067 |
 | size | the plan's 100,000 cells | 106,688 after synthesis; 106,577 routed (taps and fill left out); 98,085 as sign-off counts them (buffers and ties aside) | runs/013 | 48f9067 |
-| utilization on the fixed outline | the plan's 52% at the start | 53.67% after synthesis | runs/010 | bf4b654 |
-| throughput | `validate_cycles` at most 544 (two lanes) | 552, **open** | bench `workload` | bf4b654 |
+| utilization on the fixed outline | the plan's 52% at the start | 51.75% after synthesis at one lane (53.67% at two, runs/010) | runs/015 | 2545bde |
+| throughput | `validate_cycles` x lanes at most 1,088 | 1,061 at one lane, met (552 at two lanes against 544, release 1.1) | bench `workload`, runs/015 | 2545bde |
 | register-file read ports | zero or positive slack | +14.6 ps at worst (port 3), extracted | own check, runs/013 | 48f9067 |
 | SLVT share | at most 35% of cells | 0.24% of cells (0.23% of area) | own check, runs/013 | 48f9067 |
 | hold-buffer area | under 8% of cell area | 0.69% (1,317 hold buffers, 96.0 um2) | own check, runs/013 | 48f9067 |
 | scan | eight chains, every flop but the synchronizers | 11,585 flops on 8 chains, walked in the database and shifted in simulation | own checks, runs/013 | 48f9067 |
 | routing layers | signal M2 to M7, M8 and M9 empty | M2 to M7, 341 um on M7 | runs/013 | 48f9067 |
-| coverage | 90% of lines and branches | 98.96% lines, 97.74% branches | runs/013 | a319a3f |
-| mutants | 26 of 30 general, 14 of 20 control | 30 of 30, 19 of 20 | runs/013 | a319a3f |
+| coverage | 90% of lines and branches | 99.01% lines, 97.91% branches (one lane) | function groups of the sign-off command | 2545bde |
+| mutants | 26 of 30 general, 14 of 20 control | 100% general, 19 of 20 control (one lane) | function groups of the sign-off command | 2545bde |
 
-The planned size of 100,000 cells at two lanes is twice the requirements'
-first estimate of 50,000, since trial synthesis at every lane count gave
-about 100,000 (runs/001).
+The planned size of about 100,000 cells is twice the requirements' first
+estimate of 50,000, since trial synthesis at every lane count gave about
+100,000 (runs/001). At one lane, synthesis gives 101,304 cells (runs/015).
 
 The block has one level, so flat timing across a hierarchy does not apply.
 The kit has no antenna rules and no LVS deck: the sign-off command traces the
@@ -92,13 +98,13 @@ their figures and causes, are listed in `signoff/pending`.
 
 The repository carries no tags; each release is named by its commit.
 
-* **Release 1.0** is commit `110a055`. Its README gave SIGNOFF OPEN, but a
+* **Release 1.0** (two collision lanes) is commit `110a055`. Its README gave SIGNOFF OPEN, but a
   clean-checkout `make signoff` of it gave SIGNOFF FAIL: hold at FF missed
   by 0.043 ps on one scan input (`u_regs/g_joint[12].value[6]` SI, a hop
   from a free-tree flop to one behind the register bank's clock gate), and
   runs/010, its record, was not a clean-checkout build (its global route was
   run again after a commit made mid-run).
-* **Release 1.1** is commit `093bd39`. A clean checkout of it, with
+* **Release 1.1** (two collision lanes) is commit `093bd39`. A clean checkout of it, with
   `make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco`, gave SIGNOFF OPEN: 28
   passed, lock and record passed, only the throughput goal open, and the own
   checks passed (runs/013). Its detailed route did not repeat the recording
@@ -177,20 +183,23 @@ protection rules, obstacles placed exactly on sphere boundaries, hits in the
 first and last obstacle slot, short checks with many hits, work cut off by a
 join, a full tree or the iteration limit, queries back to back, connect
 inserts that change the next extend's nearest node, ties and evictions, and a
-core reset at 18 offsets into a query. The workload run fails if
-`validate_cycles` rises above its recorded 552. The design review
-(doc/design_review.rst) names the run that covers each finding.
+core reset at 18 offsets into a query. The model, the case generator and the
+unit benches read the lane count from the top's `COLLISION_LANES`, and the
+testbench reads it from the CONFIG register. The workload run fails if
+`validate_cycles` rises above its recorded 1,061 (one lane). The design
+review (doc/design_review.rst) names the run that covers each finding.
 
-On the bench of commit `a319a3f` the bench passes 16 of 16 runs, coverage is
-98.96% of lines and 97.74% of branches, and the default mutant draw is caught
-30 of 30 in general and 19 of 20 in control logic (the same figures in the
-sign-off of runs/013). The survivor sets the collision unit's done flag to
-its reset value (`rrt_check.v`, line 158), which the sequencer ignores until
-a check has started and cleared it; `make proof-check-done` (in `make test`)
-proves by k-induction that the collision unit and the sequencer with the
-mutation keep the same outputs as the original pair from reset, so no test
-of the block can catch it. Two more draws (`--seed 2` and
-`--seed 3`, runs/011) left ten survivors. Four are now caught by sharper
+On the one-lane RTL of commit `2545bde` the bench passes 16 of 16 runs,
+coverage is 99.01% of lines and 97.91% of branches, and the default mutant
+draw is caught 100% in general and 95% in control logic (19 of 20), in a
+sign-off run of the function groups. The survivor sets the collision unit's
+done flag to its reset value (`rrt_check.v`, line 158), which the sequencer
+ignores until a check has started and cleared it; `make proof-check-done`
+(in `make test`) proves by k-induction, at the design's lane count, that the
+collision unit and the sequencer with the mutation keep the same outputs as
+the original pair from reset, so no test of the block can catch it. Two more
+draws at two lanes (`--seed 2` and `--seed 3`, runs/011) left ten
+survivors. Four are now caught by sharper
 search, nearest and workload cases. Of the other six, one was proved
 equivalent by k-induction, and five are judged equivalent from the RTL with
 the reasons given there, without a proof. Sign-off's gatesim runs the bench
@@ -205,23 +214,22 @@ chains in the database. Each was seen to fail on a broken input.
 
 ## Open work
 
-* Throughput: `validate_cycles` 552 against the specification's 544 after
-  four attempts (`signoff/pending`).
-* Clock tree (specification, Clock tree): clk_core skew on the routed block
-  51.5 ps at SS, 35.5 at TT and 32.0 at FF against 30 ps, after three
-  attempts (runs/012). All 64 registers more than 25 ps after the mean sit
-  behind four register-file clock gates (entries 42, 43, 45, 46) that hang on
-  one late net at 325 ps, against a median of 281 ps for the other gates;
-  the tree's balance steps only delay early branches (runs/013). The SRAM
-  clock leads (28 to 99 ps at SS) miss the specification's 50 to 80 ps. A
-  fourth attempt, the flow option `CLOCK_LATE_REPAIR=1` (off by default),
-  moves late clock gates one level up the tree and gives late free leaves
-  drivers of their own: on release 1.1's placement it reaches 30.4 ps at SS
-  at the tree stage, with 97 more hold buffers (1,414 to global route), and
-  has not been routed (runs/014). With the second option `SRAM_CLOCK_TRIM=1`
-  as well, early SRAM branches get delay buffers: the leads at the tree
-  stage become 38 to 84 ps at SS, still outside 50 to 80 for the obstacle
-  macro and the start tree's three macros.
-* Hold buffers: 1,317 in release 1.1 against 1.0's 1,309, eight more.
+* Release 1.2, the one-lane layout: its clean-checkout sign-off is not yet
+  complete (see Status).
+* Clock tree (specification, Clock tree): on the two-lane routed block of
+  release 1.1, clk_core skew 51.5 ps at SS, 35.5 at TT and 32.0 at FF
+  against 30 ps, after three attempts (runs/012); SRAM clock leads 28 to
+  99 ps at SS against 50 to 80. The fourth attempt, the options
+  `CLOCK_LATE_REPAIR` and `SRAM_CLOCK_TRIM`, is on by default from commit
+  `2545bde`. On the one-lane placement of runs/015 it gave 40.2 / 29.5 /
+  28.5 ps at the tree stage (40.3 / 37.1 / 37.3 without it) and put six of
+  the seven SRAM leads in range, for 190 more hold buffers, almost all on
+  scan inputs of gated registers. The release 1.2 build's tree stage, on its
+  own placement, read 54.6 / 49.8 / 47.4 ps: its latest registers are 132 of
+  the distance unit's on eleven leaves under one buffer.
+* Hold buffers: 1,317 in release 1.1 against 1.0's 1,309; 1,375 at global
+  route in the release 1.2 build.
+* The register file keeps 48 entries at one lane, and entries 36 to 47 have
+  no writer (design review L1).
 * Five survivors of the extra mutant draws rest on reasoning only
   (runs/011).
