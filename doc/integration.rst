@@ -88,7 +88,7 @@ more than 1 ps below the block's, and no earliest clock-to-output more than
 difference in each direction for every model. The tables hold the block's
 timing exactly at their own loads and the 5 fF of our constraints falls
 between two of them, so what remains is the interpolation. On the routed
-block of release 1.1 (runs/013, variant eco, extracted parasitics) the
+block of release 1.2 (runs/016, variant eco, extracted parasitics) the
 functional and shift models gave the same figures:
 
 .. list-table::
@@ -101,11 +101,14 @@ functional and shift models gave the same figures:
      - 0.001 / 0.001 ps
      - 0.001 / 0.001 ps
    * - latest clock-to-output (346 arcs)
-     - 0.234 / 0.181 ps (``obs_ready``, ``task_ready``)
-     - 0.045 / 0.033 ps
+     - 0.217 / 0.136 ps (``path_valid``, ``reg_rdata[25]``)
+     - 0.007 / 0.044 ps
    * - earliest clock-to-output (346 arcs)
-     - 0.013 / 0.030 ps
-     - 0.211 / 0.150 ps (``task_ready``)
+     - 0.006 / 0.041 ps
+     - 0.197 / 0.122 ps (``path_valid``, ``reg_rdata[25]``)
+
+The models of release 1.2 replace those of 1.1. The ports and their budgets
+are unchanged, but every arc was measured again on the one-lane layout.
 
 On a trial layout (wires estimated from placement), with 20 fF on every
 output, the slow functional model was at most 0.35 ps optimistic, and with
@@ -117,7 +120,8 @@ Outline and pins
 
 The outline is fixed: a die of 226.044 x 181.710 um around a core of
 221.724 x 177.390 um, with a 2.160 um margin on every side. The frozen RTL
-fills 53.67% of the core after synthesis (106,688 cells).
+fills 51.75% of the core after synthesis at one lane (101,304 cells,
+release 1.2).
 
 Every signal pin has a fixed place from the pin map (``flow/pin_map.tcl``),
 and the committed map ``flow/pin_map.csv`` holds each pin's edge, layer and
@@ -214,8 +218,8 @@ middle of the south edge, and the SRAM macros hang on the register tree ahead
 of the registers' mean, which pays for most of their 50 ps input hold. The
 Cardinal-RRT specification (Clock tree) gives the tree's targets.
 
-Insertion delay and skew at the registers on the routed block of runs/013
-(release 1.1, variant eco), from the extracted wires, one corner a session
+Insertion delay and skew at the registers on the routed block of runs/016
+(release 1.2, variant eco), from the extracted wires, one corner a session
 (``make clock-report``):
 
 .. list-table::
@@ -227,34 +231,34 @@ Insertion delay and skew at the registers on the routed block of runs/013
      - skew (ps)
    * - ``clk_core``
      - SS
-     - 328 / 345 / 380
-     - 51.5
+     - 322 / 343 / 370
+     - 47.2
    * - ``clk_core``
      - TT
-     - 241 / 254 / 277
-     - 35.5
+     - 235 / 253 / 275
+     - 40.3
    * - ``clk_core``
      - FF
-     - 192 / 203 / 224
-     - 32.0
+     - 187 / 202 / 223
+     - 36.4
    * - ``clk_reg``
      - SS
-     - 98 / 99 / 101
-     - 3.5
+     - 95 / 97 / 98
+     - 2.9
    * - ``clk_reg``
      - TT
-     - 69 / 71 / 73
-     - 3.3
+     - 68 / 69 / 70
+     - 2.8
    * - ``clk_reg``
      - FF
-     - 53 / 55 / 57
-     - 3.3
+     - 52 / 53 / 55
+     - 2.9
 
 The ``clk_core`` skew is over the specification's 30 ps at every corner and
-is listed as open. The SRAM macros' clocks lead the register mean by 28 to
-99 ps at SS, 24 to 74 ps at TT and 22 to 60 ps at FF, the obstacle macro
-least and goal node 0 most; sign-off's hold checks at the macros' inputs
-pass at every corner.
+is listed as open. The SRAM macros' clocks lead the register mean by 60 to
+95 ps at SS, 48 to 70 ps at TT and 37 to 56 ps at FF, the goal hash and goal
+node 1 most; sign-off's hold checks at the macros' inputs pass at every
+corner.
 
 The top balances its branch to each copy against the mean insertion delay.
 The port budgets below count from that mean, so a top that meets them at the
@@ -302,13 +306,13 @@ has only an inverted output, so each chain inverts at every stage.
    * - 0 to 6
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk_core``
-     - 1,642 or 1,643
+     - 1,542 or 1,543
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_reg``
      - 87
 
-The 11,585 scan flops are stitched by location after placement, each chain
+The 10,883 scan flops are stitched by location after placement, each chain
 starting and ending on a flop of the free clock tree, and reordered by clock
 leaf after the tree. Shift runs at 5.0 ns on both clocks, and the shift
 timing models (``cardinal_rrt_shift_*.lib``) time the chain ports. The
@@ -360,15 +364,16 @@ within 2% of the supply, the block's own share, at the workload's power.
      - value
      - run
    * - power at TT on the workload
-     - 65.44 mW, of which the SRAMs' stated power (38.52 mW) is an estimate
-     - runs/013, variant eco
+     - 61.28 mW, of which the SRAMs' stated power (38.49 mW) is an estimate
+       (65.44 mW at two lanes, release 1.1)
+     - runs/016, variant eco
    * - static IR drop, VDD and VSS
-     - 1.21% (8.48 mV) and 1.04% (7.26 mV), both at the obstacle macro
-     - runs/013, variant eco
+     - 1.20% (8.42 mV) and 1.03% (7.21 mV), both at the obstacle macro
+     - runs/016, variant eco
 
-The flow's own final report reads a larger drop on the same layout (44.5 mV,
-7.06%, on VDD and 27.0 mV, 4.29%, on VSS). It analyses the slow corner at
-0.63 V with 225 mW from the tool's default switching activity, 3.4 times the
+The flow's own final report reads a larger drop on the same layout (50.2 mV,
+7.97%, on VDD and 26.2 mV, 4.16%, on VSS). It analyses the slow corner at
+0.63 V with 217 mW from the tool's default switching activity, 3.5 times the
 workload's power, and
 feeds the grid at the tool's default points rather than at the top's M8
 crossings. It is not the sign-off figure.

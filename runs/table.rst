@@ -286,3 +286,12 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      -
      -
+   * - 016 release 1.2, one lane, clean checkout, variant eco (6 setup and 6 hold swaps), recording sign-off: SIGNOFF PASS
+     - 2545bde
+     - sign-off
+     - +5.2
+     - 0
+     - +5.2
+     - 0
+     - 0 judged markers
+     - 13,211

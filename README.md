@@ -10,7 +10,7 @@ hashes and the obstacle list.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block of runs/013 (release 1.1, variant eco), the
+The picture is the routed block of runs/016 (release 1.2, variant eco), the
 flow's final report image `final_routing` (OpenROAD) scaled to 700 pixels:
 the tree node macros along the north edge, start tree west and goal tree
 east, the obstacle macro on the west edge, and the empty keep-out in the
@@ -18,22 +18,19 @@ north-east corner.
 
 ## Status
 
-**The block is not signed off.** The current design has one collision lane
-(commit `2545bde`, `COLLISION_LANES` = 1), the count that the sizing rule
-gives. On its RTL the testbench measures `validate_cycles` 1,061 against the
-one-lane target of 1,088, so the throughput goal is met at bench level, and
-the bench, coverage and mutant groups of the sign-off command pass. The
-one-lane layout has been built to global route in trials (runs/015), and its
-clean-checkout sign-off (release 1.2) has not finished: its detailed route
-was still running, with 8 violations left, when these notes were written.
-
-The last signed-off layout is release 1.1, with two lanes (runs/013): its
-whole sign-off, both modes at SS, TT and FF, passed every check except the
-throughput goal (552 against the two-lane 544), so its verdict was SIGNOFF
-OPEN. The figures of the table below are that two-lane layout's, unless a
-row names another run. The clock tree's skew and the SRAM clock leads miss
-the specification's clock tree targets, which no sign-off check holds, and
-are listed in `signoff/pending`.
+**Release 1.2 is signed off: SIGNOFF PASS.** The block has one collision
+lane (`COLLISION_LANES` = 1), the count that the sizing rule gives. A clean
+checkout of the release commit `2545bde`, built with `make signoff
+NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record` with the locked
+limits beside it, gave SIGNOFF PASS with 28 checks passed, both modes at SS,
+TT and FF, and the throughput goal met (`validate_cycles` 1,061 at one lane
+against 1,088), and the project's own checks passed (runs/016). The release
+run (`--release`) on the same layout gave SIGNOFF PASS with 29 checks
+passed, the lock and the record among them. Every figure
+of the table below comes from that one build, unless a row names another
+run. The clock tree's skew, two SRAM clock leads and the hold-buffer count
+miss the specification's clock tree targets and the release's aims, which
+no sign-off check holds, and the skew is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL was frozen at commit `bf4b654`. Commit `2545bde`
 changes it for two reasons, given in its message: the lane count, from the
@@ -47,46 +44,38 @@ Later RTL changes need a reason from a report, a review or a failing test.
 fails on any other. Every signal pin has a fixed place from the pin map
 (`flow/pin_map.tcl`, committed as `flow/pin_map.csv`), and the floorplan
 check fails on any pin that differs from the committed map in edge,
-position, layer or shape. The map changed from release 1.0 and is fixed from
-release 1.1 on.
+position, layer or shape. The map is that of release 1.1.
 
-The layout figures below come from the recording run of runs/013 (release
-1.1, two lanes): a clean clone of commit `00f46b2` built with
-`make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco SIGNOFF_ARGS=--record`, which
-took commit `48f9067` during detailed routing, before its ECO stage. That
-commit changes the ECO stage, the view scripts and documents only. Commit
-`2545bde` changes the RTL to one lane and turns the clock tree options
-`CLOCK_LATE_REPAIR` and `SRAM_CLOCK_TRIM` on, so these figures do not
-describe the one-lane layout. The rows for throughput, coverage and mutants
-are from the one-lane RTL.
+The figures come from the recording run of runs/016 on commit `2545bde`.
+Later commits change documents and records only.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS | 938 ps, 5% OCV, 28 ps uncertainty | +14.0 ps (`u_sequencer/write_joint[0]` to `u_fk/g_lane[1].u_mac/operand[14]`); TT +122.6 ps, FF +180.4 ps; +2.9 ps before the ECO (1 setup swap) | runs/013 | 48f9067 |
-| hold at SS, TT, FF | met, 8 ps uncertainty | +6.3 ps SS, +7.4 ps TT, +5.1 ps FF (scan inputs), after 20 hold swaps from -2.1 ps at FF | runs/013 | 48f9067 |
-| shift mode | both clocks at 5.0 ns | setup +247 ps at SS; hold as in the functional mode | runs/013 | 48f9067 |
-| slew, capacitance | Liberty limits | 0 pins over; worst slew 281 ps at SS against 320 | runs/013 | 48f9067 |
-| clock port skew | 46.9 ps at the port registers | 13.0 ps at SS, 10.6 ps at TT, 10.7 ps at FF; clock-pin slew 28.0 ps against 60 | runs/013 | 48f9067 |
-| DRC, LVS, routing | clean | 258 rules run, 0 judged markers (28,165 in 16 rules that stock blocks break too, not judged); LVS traced clean; 0 router markers, opens or shorts | runs/013 | 48f9067 |
-| static IR drop | within 2% per rail, at the workload's power | 1.21% on VDD, 1.04% on VSS | runs/013 | 48f9067 |
-| power at TT on the workload | reported | 65.44 mW (69.42 mW in release 1.0) | runs/013 | 48f9067 |
-| clock tree skew (specification, Clock tree) | at most 30 ps at SS, TT and FF | clk_core 51.5 ps at SS, 35.5 at TT, 32.0 at FF (extracted), **missed**; clk_reg 3.5 ps | runs/013 | 48f9067 |
-| mean insertion delay (specification, Clock tree) | at most 360 / 270 / 220 ps at SS / TT / FF | 345.0 / 254.1 / 203.2 ps | runs/013 | 48f9067 |
-| SRAM clock lead (specification, Clock tree) | 50 to 80 ps at SS, 30 to 50 ps at FF | 28.0 to 99.2 ps at SS, 21.8 to 60.4 ps at FF, **missed**; sign-off hold at the macros' inputs clean | runs/013 | 48f9067 |
-| size | the plan's 100,000 cells | 106,688 after synthesis; 106,577 routed (taps and fill left out); 98,085 as sign-off counts them (buffers and ties aside) | runs/013 | 48f9067 |
-| utilization on the fixed outline | the plan's 52% at the start | 51.75% after synthesis at one lane (53.67% at two, runs/010) | runs/015 | 2545bde |
-| throughput | `validate_cycles` x lanes at most 1,088 | 1,061 at one lane, met (552 at two lanes against 544, release 1.1) | bench `workload`, runs/015 | 2545bde |
-| register-file read ports | zero or positive slack | +14.6 ps at worst (port 3), extracted | own check, runs/013 | 48f9067 |
-| SLVT share | at most 35% of cells | 0.24% of cells (0.23% of area) | own check, runs/013 | 48f9067 |
-| hold-buffer area | under 8% of cell area | 0.69% (1,317 hold buffers, 96.0 um2) | own check, runs/013 | 48f9067 |
-| scan | eight chains, every flop but the synchronizers | 11,585 flops on 8 chains, walked in the database and shifted in simulation | own checks, runs/013 | 48f9067 |
-| routing layers | signal M2 to M7, M8 and M9 empty | M2 to M7, 341 um on M7 | runs/013 | 48f9067 |
-| coverage | 90% of lines and branches | 99.01% lines, 97.91% branches (one lane) | function groups of the sign-off command | 2545bde |
-| mutants | 26 of 30 general, 14 of 20 control | 100% general, 19 of 20 control (one lane) | function groups of the sign-off command | 2545bde |
+| core clock, setup at SS | 938 ps, 5% OCV, 28 ps uncertainty | +5.2 ps (`u_sequencer/access_tree` to `u_tree_start_hash/u_macro/we_in`); TT +139.3 ps, FF +198.0 ps; -8.9 ps before the ECO (6 setup swaps) | runs/016 | 2545bde |
+| hold at SS, TT, FF | met, 8 ps uncertainty | +8.8 ps SS, +8.0 ps TT, +5.2 ps FF (scan inputs), after 6 hold swaps from -0.9 ps at FF | runs/016 | 2545bde |
+| shift mode | both clocks at 5.0 ns | setup +177 ps at SS; hold as in the functional mode | runs/016 | 2545bde |
+| slew, capacitance | Liberty limits | 0 pins over; worst slew 281 ps at FF and 277 ps at SS against 320 | runs/016 | 2545bde |
+| clock port skew | 46.9 ps at the port registers | 19.0 ps at SS, 10.5 ps at TT, 9.3 ps at FF; clock-pin slew 34.3 ps against 60 | runs/016 | 2545bde |
+| DRC, LVS, routing | clean | 258 rules run, 0 judged markers (28,347 in 16 rules that stock blocks break too, not judged); LVS traced clean; 0 router markers, opens or shorts | runs/016 | 2545bde |
+| static IR drop | within 2% per rail, at the workload's power | 1.20% on VDD, 1.03% on VSS | runs/016 | 2545bde |
+| power at TT on the workload | reported | 61.28 mW (65.44 mW in release 1.1) | runs/016 | 2545bde |
+| throughput | `validate_cycles` x lanes at most 1,088 | 1,061 at one lane (552 at two lanes in release 1.1) | runs/016 | 2545bde |
+| clock tree skew (specification, Clock tree) | at most 30 ps at SS, TT and FF | clk_core 47.2 ps at SS, 40.3 at TT, 36.4 at FF (extracted), **missed**; clk_reg 2.9 ps | runs/016 | 2545bde |
+| mean insertion delay (specification, Clock tree) | at most 360 / 270 / 220 ps at SS / TT / FF | 342.9 / 252.7 / 202.2 ps | runs/016 | 2545bde |
+| SRAM clock lead (specification, Clock tree) | 50 to 80 ps at SS, 40 to 60 at TT, 30 to 50 ps at FF | five of seven in range at every corner; goal hash and goal node 1 94.9 / 69.9 / 56.3 ps, **missed**; sign-off hold at the macros' inputs clean | runs/016 | 2545bde |
+| size | the plan's 100,000 cells | 101,304 after synthesis; 101,318 routed (taps and fill left out); 92,916 as sign-off counts them (buffers and ties aside) | runs/016 | 2545bde |
+| utilization on the fixed outline | the plan's 52% at the start | 51.75% after synthesis, 52.71% routed (macros included) | runs/016 | 2545bde |
+| register-file read ports | zero or positive slack | +15.0 ps at worst (port 3), extracted | own check, runs/016 | 2545bde |
+| SLVT share | at most 35% of cells | 0.16% of cells (0.13% of area) | own check, runs/016 | 2545bde |
+| hold-buffer area | under 8% of cell area | 0.76% (1,375 hold buffers, 100.2 um2) | own check, runs/016 | 2545bde |
+| scan | eight chains, every flop but the synchronizers | 10,883 flops on 8 chains, walked in the database and shifted in simulation | own checks, runs/016 | 2545bde |
+| routing layers | signal M2 to M7, M8 and M9 empty | M2 to M7, 695 um on M7 | runs/016 | 2545bde |
+| coverage | 90% of lines and branches | 99.01% lines, 97.91% branches | runs/016 | 2545bde |
+| mutants | 26 of 30 general, 14 of 20 control | 100% general, 19 of 20 control | runs/016 | 2545bde |
 
 The planned size of about 100,000 cells is twice the requirements' first
 estimate of 50,000, since trial synthesis at every lane count gave about
-100,000 (runs/001). At one lane, synthesis gives 101,304 cells (runs/015).
+100,000 (runs/001).
 
 The block has one level, so flat timing across a hierarchy does not apply.
 The kit has no antenna rules and no LVS deck: the sign-off command traces the
@@ -126,6 +115,26 @@ The repository carries no tags; each release is named by its commit.
   * the timing models: each carries the block's derates and is checked to be
     no more than 1 ps optimistic on any arc against the block's derated
     timing.
+
+* **Release 1.2** (one collision lane) is commit `2545bde`. A clean
+  checkout of it, with `make signoff NUM_CORES=8 SIGNOFF_VARIANT=eco
+  SIGNOFF_ARGS=--record` and the locked limits beside it, gave SIGNOFF PASS:
+  28 checks passed, and the own checks passed (runs/016). The release run
+  (`--release`) on the same layout, in the same clone, gave SIGNOFF PASS
+  with 29 checks passed, the lock and the record among them, so nothing is
+  open at the sign-off command.
+  Release 1.2 keeps the outline, the pin map and the register map of 1.1,
+  adds the CONFIG register, and changes:
+  * the lane count from two to one, the count whose trial synthesis lies
+    nearest the planned size (runs/001), with the throughput goal held per
+    lane: `validate_cycles` 1,061 at one lane against 1,088 (552 against
+    544 at two lanes in 1.1);
+  * the clock tree: the late-gate, late-leaf and SRAM-trim steps are on.
+    clk_core skew on the routed block is 47.2 / 40.3 / 36.4 ps at SS / TT /
+    FF (1.1: 51.5 / 35.5 / 32.0), and five of the seven SRAM leads are in
+    range at every corner (1.1: four at SS);
+  * power at TT on the workload 61.28 mW (1.1: 65.44 mW), and 101,318 cells
+    (1.1: 106,577).
 
 ## Layout of the repository
 
@@ -168,8 +177,8 @@ and installs the plain Debian packages it calls.
 | `make views-check-spoiled SIGNOFF_VARIANT=eco` | both checks on spoiled copies of the views, each of which must fail |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-A clean build to sign-off takes three and a half to four hours on eight
-threads, two of them in detailed routing (37 GB at its peak). Flow results are in
+A clean build to sign-off takes about four hours on eight threads, two and
+a half of them in detailed routing (36 GB at its peak, runs/016). Flow results are in
 `build/flow/results/asap7/cardinal_rrt/<variant>/`.
 
 ## Verification
@@ -192,7 +201,8 @@ review (doc/design_review.rst) names the run that covers each finding.
 On the one-lane RTL of commit `2545bde` the bench passes 16 of 16 runs,
 coverage is 99.01% of lines and 97.91% of branches, and the default mutant
 draw is caught 100% in general and 95% in control logic (19 of 20), in a
-sign-off run of the function groups. The survivor sets the collision unit's
+sign-off run of the function groups and again in the sign-off of
+runs/016. The survivor sets the collision unit's
 done flag to its reset value (`rrt_check.v`, line 158), which the sequencer
 ignores until a check has started and cleared it; `make proof-check-done`
 (in `make test`) proves by k-induction, at the design's lane count, that the
@@ -214,21 +224,20 @@ chains in the database. Each was seen to fail on a broken input.
 
 ## Open work
 
-* Release 1.2, the one-lane layout: its clean-checkout sign-off is not yet
-  complete (see Status).
-* Clock tree (specification, Clock tree): on the two-lane routed block of
-  release 1.1, clk_core skew 51.5 ps at SS, 35.5 at TT and 32.0 at FF
-  against 30 ps, after three attempts (runs/012); SRAM clock leads 28 to
-  99 ps at SS against 50 to 80. The fourth attempt, the options
-  `CLOCK_LATE_REPAIR` and `SRAM_CLOCK_TRIM`, is on by default from commit
-  `2545bde`. On the one-lane placement of runs/015 it gave 40.2 / 29.5 /
-  28.5 ps at the tree stage (40.3 / 37.1 / 37.3 without it) and put six of
-  the seven SRAM leads in range, for 190 more hold buffers, almost all on
-  scan inputs of gated registers. The release 1.2 build's tree stage, on its
-  own placement, read 54.6 / 49.8 / 47.4 ps: its latest registers are 132 of
-  the distance unit's on eleven leaves under one buffer.
-* Hold buffers: 1,317 in release 1.1 against 1.0's 1,309; 1,375 at global
-  route in the release 1.2 build.
+* Clock tree (specification, Clock tree): clk_core skew on the routed block
+  of release 1.2 47.2 ps at SS, 40.3 at TT and 36.4 at FF against 30 ps,
+  after four attempts (runs/012, runs/015, runs/016). The fourth attempt
+  (the options `CLOCK_LATE_REPAIR` and `SRAM_CLOCK_TRIM`, on by default)
+  reached 40.2 / 29.5 / 28.5 ps at the tree stage of a trial placement, but
+  not on the release build's placement, where the latest registers are the
+  distance unit's and the kinematics' in the east half, eleven leaves under
+  one buffer that the late-leaf re-drive did not take. The SRAM clock leads
+  of the goal hash and goal node 1 are over their ranges at every corner.
+* Hold buffers: 1,375 against release 1.1's 1,317. With the clock options,
+  moved clock gates make gated registers earlier, and the scan hops into
+  them need more hold delay (runs/015).
+* Setup at SS before the ECO: -8.9 ps (release 1.1: +2.9 ps); the ECO's
+  threshold swaps give +5.2 ps.
 * The register file keeps 48 entries at one lane, and entries 36 to 47 have
   no writer (design review L1).
 * Five survivors of the extra mutant draws rest on reasoning only
