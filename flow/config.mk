@@ -102,6 +102,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+# Spare cell groups (flow/spare_cells.tcl): a grid at this pitch, groups
+# added where a cell lies farther than the reach from every group centre,
+# and this clearance from macros, the keep-out and the core edge.
+export SPARE_PITCH_UM = 20
+export SPARE_REACH_UM = 25
+export SPARE_CLEARANCE_UM = 6
 export POST_RESIZE_TCL = $(FLOW_DIR)/stage_end.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/stage_end.tcl
 
@@ -120,10 +126,19 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Hold is repaired on placement estimates, so the margin covers the change
 # that routing brings. The flow and sign-off pick the same port reference.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 11
+# Setup is repaired to a margin as well: with none, the repair at global
+# route stopped at +0.1 ps and extraction read -8.9 ps on the SRAM inputs
+# (release 1.2). A metal-only change later needs slack that the base keeps.
+export SETUP_SLACK_MARGIN = 10
 # The SRAMs are clocked this far ahead of the registers' mean arrival at FF,
 # which pays for most of their 50 ps input hold.
 export SRAM_CLOCK_LEAD_PS = 40
+# An SRAM branch is fed from a tree net within this distance where one
+# qualifies. In release 1.2 the goal hash and goal node 1 took a net 118 to
+# 127 um away, and their routed leads came out 10 ps over the estimate at FF
+# and 27 ps at SS, which took the sequencer's paths into them to -8.9 ps.
+export SRAM_BRANCH_REACH_UM = 60
 # Late branches: a clock gate whose registers still arrive late after the gate
 # balance moves one level up the tree, and late free leaves get a driver of
 # their own fed from an earlier net (flow/clock_late_leaves.tcl). SRAM
@@ -146,6 +161,6 @@ $(RESULTS)/1_synth.odb: $(FLOW_DIR)/stage_end.tcl $(FLOW_DIR)/cardinal_rrt_commo
 $(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/flow_util.tcl
 $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/stage_end.tcl
-$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(addprefix $(PROJECT_DIR)/scripts/,scan_stitch.tcl scan_util.tcl check_scan_chains.tcl)
+$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/spare_cells.tcl $(addprefix $(PROJECT_DIR)/scripts/,scan_stitch.tcl scan_util.tcl check_scan_chains.tcl)
 $(RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(addprefix $(FLOW_DIR)/,clock_util.tcl clock_gate_balance.tcl clock_sram_trim.tcl clock_late_leaves.tcl clock_leaf_balance.tcl) $(addprefix $(PROJECT_DIR)/scripts/,scan_reorder.tcl scan_util.tcl)
 $(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

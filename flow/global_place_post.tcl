@@ -10,4 +10,5 @@ foreach region [$block getRegions] {
 }
 
 source $::env(PROJECT_DIR)/scripts/scan_stitch.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 source $::env(FLOW_DIR)/stage_end.tcl

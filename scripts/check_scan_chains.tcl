@@ -47,9 +47,10 @@ for {set k 0} {[$block findInst scan_input_$k] ne "NULL"} {incr k} {
     incr total $length
 }
 
+# Unused spare flops stay off the chains.
 set flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr flops }
 }
 if {$total != $flops} {
     utl::error FLW 921 "[expr {$flops - $total}] of $flops scan flops lie on no chain"

@@ -8,6 +8,8 @@ USAGE = """usage: scan_chains.py gates MODELS_V LIBERTY...
        scan_chains.py trace NETLIST CHAINS_JSON STUBS_V LIBERTY...
        scan_chains.py judge CHAINS_JSON STREAMS"""
 
+SPARE_PREFIX = "spare_"
+
 
 # LIBERTY
 
@@ -224,7 +226,9 @@ def trace(netlist, chains_json, stubs, liberty):
             if cells.get(cell, {}).get("pins", {}).get(pin) == "output":
                 drivers[net] = (name, pin)
     flop_cells = {cell for (cell, _), kind in kinds.items() if kind[0] == "flop"}
-    scan_flops = sum(1 for cell, _ in instances.values() if cell in flop_cells)
+    # Unused spare flops stay off the chains, with their pins tied.
+    scan_flops = sum(1 for name, (cell, _) in instances.items()
+                     if cell in flop_cells and not name.lstrip("\\").startswith(SPARE_PREFIX))
 
     match = re.search(r"\boutput\s*\[(\d+)\s*:\s*(\d+)\]\s*scan_out\s*;", source)
     if not match:
