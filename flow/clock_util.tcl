@@ -24,7 +24,7 @@ proc mean_register_latency_ps {clock scene} {
 # preferring nearby drivers (distance_weight ps per um). Gated branches, SRAM
 # branch buffers and their delays, and the late leaves' own drivers never
 # qualify.
-proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0} {distance_weight 0.3} {reach_um 1e9}} {
+proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0} {distance_weight 0.3}} {
     set block [ord::get_db_block]
     set best ""
     set best_score 1e9
@@ -42,7 +42,6 @@ proc best_tree_net {root_name pin_box target {scene fast} {wire_ps_per_um 0.0} {
             if {$arrival eq ""} continue
             lassign [$driver getLocation] x y
             set distance [dbu_to_um [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
-            if {$distance > $reach_um} continue
             set score [expr {abs($arrival + $wire_ps_per_um * $distance - $target) + $distance_weight * $distance}]
             if {$score < $best_score} {
                 set best_score $score

@@ -134,11 +134,6 @@ export SETUP_SLACK_MARGIN = 10
 # The SRAMs are clocked this far ahead of the registers' mean arrival at FF,
 # which pays for most of their 50 ps input hold.
 export SRAM_CLOCK_LEAD_PS = 40
-# An SRAM branch is fed from a tree net within this distance where one
-# qualifies. In release 1.2 the goal hash and goal node 1 took a net 118 to
-# 127 um away, and their routed leads came out 10 ps over the estimate at FF
-# and 27 ps at SS, which took the sequencer's paths into them to -8.9 ps.
-export SRAM_BRANCH_REACH_UM = 60
 # Late branches: a clock gate whose registers still arrive late after the gate
 # balance moves one level up the tree, and late free leaves get a driver of
 # their own fed from an earlier net (flow/clock_late_leaves.tcl). SRAM

@@ -20,8 +20,8 @@ source $::env(FLOW_DIR)/clock_gate_balance.tcl
 # loads 25 fF and would slow a shared tree net. The buffer's input goes onto
 # the buffer net of the SRAM's own tree whose arrival at FF, plus the branch,
 # lies closest to SRAM_CLOCK_LEAD_PS ahead of the mean register arrival,
-# preferring nearby drivers within SRAM_BRANCH_REACH_UM. Only nets behind
-# buffers qualify, never a gated branch.
+# preferring nearby drivers. Only nets behind buffers qualify, never a gated
+# branch.
 set mean_fast [mean_register_latency_ps clk_core fast]
 set lead $::env(SRAM_CLOCK_LEAD_PS)
 puts [format "SRAM_CLOCK register mean at FF %.1f ps, lead %.1f ps" $mean_fast $lead]
@@ -40,10 +40,7 @@ foreach pass {1 2} {
         set inst [$block findInst $inst_name]
         set pin_box [[$inst findITerm clk] getBBox]
         set target [expr {$mean_fast - $lead - [dict get $branch_ps $inst_name]}]
-        set best [best_tree_net $root_name $pin_box $target fast 0.1 0.3 $::env(SRAM_BRANCH_REACH_UM)]
-        if {$best eq ""} {
-            set best [best_tree_net $root_name $pin_box $target fast 0.1]
-        }
+        set best [best_tree_net $root_name $pin_box $target fast 0.1]
         if {$best eq ""} {
             utl::error FLW 920 "No clock buffer net found for $inst_name"
         }
