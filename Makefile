@@ -248,7 +248,7 @@ check-floorplan-spoiled:
 
 # Rewrites the [power] feed points of the sign-off configuration from the grid.
 power-sources: floorplan
-	DATABASE=$(RESULTS)/2_floorplan.odb CONFIG=signoff/cardinal_rrt.toml \
+	DATABASE=$(RESULTS)/2_floorplan.odb CONFIG=signoff/cardinal_rrt_common.toml \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/power_sources.tcl
 
 # CI

@@ -7,8 +7,8 @@
 # of its inverters on the select serves as one.
 # The flow sources this file inside a procedure, so the tables that the
 # procedures below share are global.
-global spare_kinds spare_masters group_width reach forbidden clear core rows taken \
-    spare_groups cell_bins bin
+global spare_kinds spare_masters spare_width spare_reach spare_forbidden spare_clear spare_core spare_rows \
+    spare_taken spare_groups spare_bins spare_bin
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -20,18 +20,18 @@ set spare_kinds {
 }
 set spare_flavour _ASAP7_75t_L
 
-set group_width 0
+set spare_width 0
 foreach {kind cell} $spare_kinds {
     set master [$db findMaster $cell$spare_flavour]
     if {$master eq "NULL"} { utl::error FLW 960 "Spare cell $cell$spare_flavour is not in the libraries" }
     dict set spare_masters $kind $master
-    incr group_width [$master getWidth]
+    incr spare_width [$master getWidth]
 }
 
 set pitch [um_to_dbu $::env(SPARE_PITCH_UM)]
-set reach [um_to_dbu $::env(SPARE_REACH_UM)]
+set spare_reach [um_to_dbu $::env(SPARE_REACH_UM)]
 set clearance [um_to_dbu $::env(SPARE_CLEARANCE_UM)]
-set core [$block getCoreArea]
+set spare_core [$block getCoreArea]
 
 # FORBIDDEN GROUND
 # Macros and their channels, the keep-out, and the pin rows along the core
@@ -39,39 +39,39 @@ set core [$block getCoreArea]
 # and the keep-out, so this keeps groups clear of the channels' mouths as
 # well. A cell that no group can then reach is served by a group with a
 # clearance of 3 um.
-set forbidden {}
+set spare_forbidden {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend forbidden [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend spare_forbidden [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-lappend forbidden [keepout_box]
-set clear $clearance
+lappend spare_forbidden [keepout_box]
+set spare_clear $clearance
 
 # Fixed cells (taps) by row, as taken intervals
-set rows {}
+set spare_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend spare_rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set taken [dict create]
+set spare_taken [dict create]
 foreach inst [$block getInsts] {
     if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend spare_taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 proc box_free {x0 y0 x1 y1} {
-    set c $::clear
-    if {$x0 < [$::core xMin] + $c || $x1 > [$::core xMax] - $c || $y0 < [$::core yMin] + $c || $y1 > [$::core yMax] - $c} {
+    set c $::spare_clear
+    if {$x0 < [$::spare_core xMin] + $c || $x1 > [$::spare_core xMax] - $c || $y0 < [$::spare_core yMin] + $c || $y1 > [$::spare_core yMax] - $c} {
         return 0
     }
-    foreach box $::forbidden {
+    foreach box $::spare_forbidden {
         lassign $box bx0 by0 bx1 by1
         if {$x0 < $bx1 + $c && $x1 > $bx0 - $c && $y0 < $by1 + $c && $y1 > $by0 - $c} { return 0 }
     }
-    if {[dict exists $::taken $y0]} {
-        foreach span [dict get $::taken $y0] {
+    if {[dict exists $::spare_taken $y0]} {
+        foreach span [dict get $::spare_taken $y0] {
             lassign $span sx0 sx1
             if {$x0 < $sx1 && $x1 > $sx0} { return 0 }
         }
@@ -83,9 +83,9 @@ proc box_free {x0 y0 x1 y1} {
 # the nearest rows first
 proc find_slot {x y} {
     set near {}
-    foreach entry $::rows {
+    foreach entry $::spare_rows {
         set dy [expr {abs([lindex $entry 2] - $y)}]
-        if {$dy <= $::reach} { lappend near [list $dy {*}$entry] }
+        if {$dy <= $::spare_reach} { lappend near [list $dy {*}$entry] }
     }
     set best ""
     set best_distance 1e18
@@ -93,14 +93,14 @@ proc find_slot {x y} {
         lassign $entry dy row rx0 ry0 rx1 ry1
         if {$dy >= $best_distance} break
         set site [$row getSpacing]
-        set start [expr {$rx0 + (($x - $::group_width / 2 - $rx0) / $site) * $site}]
-        for {set step 0} {$step * $site <= $::reach} {incr step 10} {
+        set start [expr {$rx0 + (($x - $::spare_width / 2 - $rx0) / $site) * $site}]
+        for {set step 0} {$step * $site <= $::spare_reach} {incr step 10} {
             if {hypot($step * $site, $dy) >= $best_distance} break
             foreach sx [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-                if {$sx < $rx0 || $sx + $::group_width > $rx1} continue
-                set distance [expr {hypot($sx + $::group_width / 2 - $x, $dy)}]
+                if {$sx < $rx0 || $sx + $::spare_width > $rx1} continue
+                set distance [expr {hypot($sx + $::spare_width / 2 - $x, $dy)}]
                 if {$distance >= $best_distance} continue
-                if {[box_free $sx $ry0 [expr {$sx + $::group_width}] $ry1]} {
+                if {[box_free $sx $ry0 [expr {$sx + $::spare_width}] $ry1]} {
                     set best [list $row $sx $ry0 $ry1]
                     set best_distance $distance
                 }
@@ -123,7 +123,7 @@ proc add_group {x y why {min_gap 0}} {
         return 0
     }
     lassign $slot row sx y0 y1
-    set cx [expr {$sx + $::group_width / 2}]
+    set cx [expr {$sx + $::spare_width / 2}]
     foreach group $::spare_groups {
         if {hypot([lindex $group 1] - $cx, [lindex $group 2] - $y0) < $min_gap} { return 0 }
     }
@@ -151,7 +151,7 @@ proc add_group {x y why {min_gap 0}} {
         if {![string match SDF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
     }
     $tie_net setDoNotTouch 1
-    dict lappend ::taken $y0 [list $sx $cursor]
+    dict lappend ::spare_taken $y0 [list $sx $cursor]
     lappend ::spare_groups [list $group [expr {($sx + $cursor) / 2}] [expr {($y0 + $y1) / 2}] $why]
     puts [format "SPARE %s at (%.2f, %.2f) for %s" $group [dbu_to_um $sx] [dbu_to_um $y0] $why]
     return 1
@@ -159,13 +159,13 @@ proc add_group {x y why {min_gap 0}} {
 
 # CELL MAP
 # Standard cells binned at 1 um, from the global placement.
-set bin [um_to_dbu 1.0]
-set cell_bins [dict create]
+set spare_bin [um_to_dbu 1.0]
+set spare_bins [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isFixed]} continue
     set box [$inst getBBox]
-    dict set cell_bins [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}] 1
+    dict set spare_bins [expr {([$box xMin] + [$box xMax]) / 2 / $spare_bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $spare_bin}] 1
 }
 
 proc unit_points {pattern} {
@@ -205,15 +205,15 @@ add_group $x $y done_irq
 
 # GRID
 # A square grid at SPARE_PITCH_UM over the standard-cell ground.
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+for {set y [expr {[$spare_core yMin] + $pitch / 2}]} {$y < [$spare_core yMax]} {incr y $pitch} {
+    for {set x [expr {[$spare_core xMin] + $pitch / 2}]} {$x < [$spare_core xMax]} {incr x $pitch} {
         set near 0
-        set bx [expr {$x / $bin}]
-        set by [expr {$y / $bin}]
-        set span [expr {$pitch / 2 / $bin}]
+        set bx [expr {$x / $spare_bin}]
+        set by [expr {$y / $spare_bin}]
+        set span [expr {$pitch / 2 / $spare_bin}]
         for {set i -$span} {$i <= $span && !$near} {incr i 2} {
             for {set j -$span} {$j <= $span && !$near} {incr j 2} {
-                if {[dict exists $cell_bins [expr {$bx + $i}],[expr {$by + $j}]]} { set near 1 }
+                if {[dict exists $spare_bins [expr {$bx + $i}],[expr {$by + $j}]]} { set near 1 }
             }
         }
         if {$near} { add_group $x $y grid [um_to_dbu 10] }
@@ -229,8 +229,8 @@ proc farthest_cell {bins} {
     set worst_key ""
     foreach key [dict keys $bins] {
         lassign [split $key ,] bx by
-        set x [expr {($bx + 0.5) * $::bin}]
-        set y [expr {($by + 0.5) * $::bin}]
+        set x [expr {($bx + 0.5) * $::spare_bin}]
+        set y [expr {($by + 0.5) * $::spare_bin}]
         set nearest 1e18
         foreach group $::spare_groups {
             set distance [expr {hypot([lindex $group 1] - $x, [lindex $group 2] - $y)}]
@@ -247,22 +247,22 @@ proc farthest_cell {bins} {
 }
 # A cell in a macro channel that no group can reach even then is left to
 # the groups outside it, and counts in the farthest distance.
-set targets $cell_bins
+set targets $spare_bins
 set unserved 0
 for {set added 0} {$added < 100} {incr added} {
     lassign [farthest_cell $targets] worst x y key
-    if {$worst <= $reach} break
+    if {$worst <= $spare_reach} break
     if {![add_group $x $y coverage]} {
-        set clear [um_to_dbu 3]
+        set spare_clear [um_to_dbu 3]
         set found [add_group $x $y coverage]
-        set clear $clearance
+        set spare_clear $clearance
         if {!$found} {
             dict unset targets $key
             incr unserved
         }
     }
 }
-lassign [farthest_cell $cell_bins] worst x y
+lassign [farthest_cell $spare_bins] worst x y
 puts [format "SPARE farthest cell at (%.1f, %.1f), %d cell bins left to groups outside their channel" \
     [dbu_to_um $x] [dbu_to_um $y] $unserved]
 
