@@ -100,18 +100,38 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose
 set text [utl::teeStringEnd]
+# Unused spare flops have their clock tied low, so their clock pins are
+# listed as unclocked; they are known by their name only.
 set gated 0
-set listing 0
+set spares 0
+set listing ""
 foreach line [split $text \n] {
     if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
-        set listing [string match "unconstrained endpoint*" $what]
-        if {!$listing} {
+        set listing ""
+        if {[string match "unconstrained endpoint*" $what]} {
+            set listing endpoints
+        } elseif {[string match "unclocked register*" $what]} {
+            set listing unclocked
+        } else {
             puts "FAIL $mode: $line"
             incr failures
         }
         continue
     }
-    if {!$listing || ![regexp {^\s+(\S+)$} $line -> pin]} continue
+    if {$listing eq "" || ![regexp {^\s+(\S+)$} $line -> pin]} continue
+    if {$listing eq "unclocked"} {
+        if {[string match spare_*/CLK $pin]} {
+            incr spares
+        } else {
+            puts "FAIL $mode: unclocked register pin $pin"
+            incr failures
+        }
+        continue
+    }
+    if {[string match spare_* $pin]} {
+        incr spares
+        continue
+    }
     if {$mode eq "shift" && ([behind_clock_gate $pin] || [fed_from_clock_gate $pin])} {
         incr gated
     } else {
@@ -121,6 +141,9 @@ foreach line [split $text \n] {
 }
 if {$gated} {
     puts "NOTE $mode: $gated endpoints behind clock gates with SE held high are left to sign-off"
+}
+if {$spares} {
+    puts "NOTE $mode: $spares pins of unused spare flops are unclocked"
 }
 
 if {$failures} {

@@ -147,10 +147,6 @@ proc add_group {x y why {min_gap 0}} {
         }
     }
     [[$block findInst spare_${group}_tie_lo] findITerm L] connect $tie_net
-    foreach inst $cells {
-        if {![string match SDF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
-    }
-    $tie_net setDoNotTouch 1
     dict lappend ::spare_taken $y0 [list $sx $cursor]
     lappend ::spare_groups [list $group [expr {($sx + $cursor) / 2}] [expr {($y0 + $y1) / 2}] $why]
     puts [format "SPARE %s at (%.2f, %.2f) for %s" $group [dbu_to_um $sx] [dbu_to_um $y0] $why]
@@ -290,4 +286,15 @@ foreach group $spare_groups {
     }
 }
 close $stream
+
+# Supplies first, since global_connect passes over cells that are not to be
+# touched. The spare flops stay free, because the tree builder stops on a
+# flop that is not to be touched.
 global_connect
+foreach group $spare_groups {
+    set name [lindex $group 0]
+    foreach {kind cell} $spare_kinds {
+        if {![string match flop_* $kind]} { [$block findInst spare_${name}_$kind] setDoNotTouch 1 }
+    }
+    [$block findNet spare_${name}_tie_lo] setDoNotTouch 1
+}

@@ -289,9 +289,10 @@ if {$failures == $before} { pass "macros placed to plan" }
 # instance whose name carries "sync".
 set plain {}
 set scan 0
+# Unused spare flops, known by name, are left out.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master]} continue
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master] || [string match spare_* [$inst getName]]} continue
     if {[string match SDF* $master]} {
         incr scan
         continue
@@ -323,7 +324,7 @@ set loose 0
 set enables 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(ICG|SDF)} $master]} continue
+    if {![regexp {^(ICG|SDF)} $master] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm SE] getNet]
     if {$net eq "NULL" || [source_port $net] ne "scan_enable"} {
         if {[incr loose] <= 5} { fail "[$inst getName]/SE is not driven from scan_enable" }
