@@ -403,5 +403,6 @@ Not changed
 * The IR-drop limit stays 2% of the supply. The requirement gives it as the
   block's own share, and the top's mesh drop is budgeted by the SoC.
 * The locked cell count stays a ceiling of 100,000 on synthesis, because
-  synthesis settings alone move the count by half. The planned size of about
-  50,000 placed cells is tracked in runs/.
+  synthesis settings alone move the count by half. The planned size is about
+  100,000 cells at one lane, as the specification gives it (Sizes), and the
+  counts of each build are tracked in runs/.

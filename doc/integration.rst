@@ -291,8 +291,8 @@ flops of their own domain. They must be held with both clocks running.
 Scan
 ----
 
-Every flop except the reset and handshake synchronizers is a scan flop, on
-eight chains. ``scan_enable`` selects shift, and ``scan_mode`` bypasses the
+Every flop except the reset and handshake synchronizers and the unused spare
+flops is a scan flop, on eight chains. ``scan_enable`` selects shift, and ``scan_mode`` bypasses the
 reset synchronizers so that the tester drives the resets. ASAP7's scan flop
 has only an inverted output, so each chain inverts at every stage.
 
@@ -317,7 +317,11 @@ starting and ending on a flop of the free clock tree, and reordered by clock
 leaf after the tree. Shift runs at 5.0 ns on both clocks, and the shift
 timing models (``cardinal_rrt_shift_*.lib``) time the chain ports. The
 synchronizers are left out of the chains and must be covered by the top's
-own tests of the resets and the register port.
+own tests of the resets and the register port. From release 1.3 the block
+also holds 156 spare flops (``spare_gNNN_flop_0`` and ``_1``) with clock,
+scan enable and scan input tied low. They are on no chain and hold no state
+that a test can see. A spare flop that a later metal-only change puts to use
+joins a chain, and the chain lengths above then grow by one for each.
 
 Port timing
 -----------

@@ -526,8 +526,10 @@ so.
 Scan
 ~~~~
 
-Scan is full: every flop except the synchronizers is a scan flop, on eight
-chains. Chain 7 holds the ``clk_reg`` flops and chains 0 to 6 are balanced
+Scan is full: every flop except the synchronizers and the unused spare flops
+is a scan flop, on eight chains. An unused spare flop has its clock, scan
+enable and scan input tied low and is on no chain. The scan checks know the
+spares by their name (``spare_*``) alone. Chain 7 holds the ``clk_reg`` flops and chains 0 to 6 are balanced
 over ``clk_core``, so no chain mixes clocks. Chains are stitched by location
 after global placement, and no chain ends on a synchronizer's first stage.
 Each clock gate's test enable is ``scan_enable``.
@@ -648,6 +650,72 @@ file is left to the timing-driven placer (x = 37 to 91 um, y = 60 to 100 um).
 Fencing it over the freed ground, or east of it, cost about 40 ps of setup at
 placement on its reads into MAC lane 3 and the search key, which sit further
 east (runs/015).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base carries groups of spare cells, so that a late
+functional change can be made on metal and via layers alone, with the cells,
+their places and threshold flavours and the fill unchanged. Each group is one
+row of 16 LVT cells, 6.70 um long:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kind
+   * - two ``NAND2x1``, two ``NOR2x1``
+     - two-input gates
+   * - two ``INVx1``, one ``INVx2``
+     - inverters
+   * - one ``BUFx2``, one ``BUFx4``
+     - buffers of two drives
+   * - one ``AO21x1``, one ``OA21x2``
+     - AND-OR and OR-AND
+   * - one ``AO22x1``
+     - 2:1 multiplexer with one of the inverters on the select, since the
+       kit has no multiplexer cell
+   * - two ``SDFHx1``
+     - scan flops of the kind the block uses
+   * - one ``TIELOx1``, one ``TIEHIx1``
+     - constants
+
+Every input of a group, the flops' clock, scan enable and scan input among
+them, is tied through the group's tie-low cell (net ``spare_gNNN_tie_lo``),
+and every output is open, so a group draws leakage only. Cells are named
+``spare_gNNN_KIND``.
+
+The groups are placed by ``flow/spare_cells.tcl`` after global placement,
+from the placed cells, and fixed before detailed placement, so legalization
+moves the logic around them. They are never sized, moved, buffered or used by
+repair. Placement follows three rules:
+
+* Denser where late changes are likeliest: up to four groups over each of the
+  register bank, the register port by the south edge, the sequencer and the
+  path output by the east edge, at the quartiles of each unit's cells, and
+  one at the register that drives ``done_irq``.
+* A 20 um grid over the rest of the standard-cell ground, 10 um clear of those
+  groups.
+* Then a group at the cell farthest from every group, until every cell lies
+  within 25 um of a group's centre.
+
+A group keeps 6 um from every macro, the keep-out and the core edge, so it
+stands in no macro channel and no pin row. Where a cell can be reached in no
+other way, a group may come to 3 um. On the placement of release 1.2's RTL
+this gives 78 groups (1,248 cells, 141.0 um2, 1.1% of the cell area). Four
+bins of cells stay out of reach, in the 10 um channel between goal node 1 and
+the goal hash, where the hash's pins face. They lie up to 38 um from the
+nearest group, the largest distance measured, and every other cell lies
+within 25 um.
+
+A metal-only change can neither swap nor resize a cell, so the base ends with
+at least 10 ps of setup and hold slack at every corner, and the flow repairs
+setup to a 10 ps margin as well as hold. The threshold swaps that the base's
+last repair picks are committed as a list (``flow/base_swaps.txt``, written by
+``make eco-swaps``) once a release has signed off, and a rebuild applies that
+list instead of picking its own. A digest of every instance's master, place
+and orientation, fill included, is kept in ``runs/base_digest.txt``, and
+``make check-base-digest`` compares a rebuild with it.
 
 Power grid
 ~~~~~~~~~~

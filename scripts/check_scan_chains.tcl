@@ -9,6 +9,7 @@ source $::env(PROJECT_DIR)/scripts/scan_util.tcl
 set block [ord::get_db_block]
 set sync [sync_paths]
 set total 0
+set spares_on_chains 0
 set seen [dict create]
 for {set k 0} {[$block findInst scan_input_$k] ne "NULL"} {incr k} {
     set net [[[$block findInst scan_input_$k] findITerm Y] getNet]
@@ -37,6 +38,7 @@ for {set k 0} {[$block findInst scan_input_$k] ne "NULL"} {incr k} {
             utl::error FLW 918 "Scan chain $k mixes $clock and $root at [$inst getName]"
         }
         incr length
+        if {[string match spare_* [$inst getName]]} { incr spares_on_chains }
         set last $inst
         set net [[$inst findITerm QN] getNet]
     }
@@ -52,7 +54,8 @@ set flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr flops }
 }
-if {$total != $flops} {
-    utl::error FLW 921 "[expr {$flops - $total}] of $flops scan flops lie on no chain"
+# Spare flops that a metal-only change put to use are on chains as well.
+if {$total - $spares_on_chains != $flops} {
+    utl::error FLW 921 "[expr {$flops - $total + $spares_on_chains}] of $flops scan flops lie on no chain"
 }
-puts "SCAN_CHECK chains=$k flops=$total"
+puts "SCAN_CHECK chains=$k flops=$total spares_on_chains=$spares_on_chains"

@@ -25,6 +25,16 @@ while {[gets $stream line] >= 0} {
 close $stream
 if {[llength $listed] == 0} { fail "the list $::env(SPARE_LIST) is empty" }
 
+# Spares that a metal-only change has put to use keep their master and place,
+# and are excused from the tie checks.
+set used {}
+if {[info exists ::env(SPARE_USED)] && [file exists $::env(SPARE_USED)]} {
+    set stream [open $::env(SPARE_USED)]
+    set used [split [string trim [read $stream]] \n]
+    close $stream
+    puts "SPARE_CHECK [llength $used] spares in use"
+}
+
 set spoil [expr {[info exists ::env(SPARE_SPOIL)] ? $::env(SPARE_SPOIL) : ""}]
 set victim [$block findInst [lindex [lindex $listed 0] 0]]
 if {$spoil ne ""} {
@@ -84,6 +94,7 @@ foreach entry $listed {
     if {[$inst getOrient] ne $orient} { fail "$name is $orient in the list and [$inst getOrient] here" }
     if {![$inst isFixed]} { fail "$name is [$inst getPlacementStatus], not fixed" }
     set tie spare_${group}_tie_lo
+    if {$name in $used} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {

@@ -262,6 +262,7 @@ def trace(netlist, chains_json, stubs, liberty):
                 break
             if kind[0] == "flop":
                 chain["length"] += 1
+                chain["spares"] = chain.get("spares", 0) + name.lstrip("\\").startswith(SPARE_PREFIX)
                 chain["inversions"] += kind[1]
                 net = pins.get("SI", "")
             else:
@@ -344,7 +345,8 @@ def judge(chains_json, streams):
                       f"{'inverted' if expected[2] else 'true'}")
         print(f"chain {port}: expected {wanted}; seen {seen}: {'ok' if good else 'WRONG'}")
         failures += not good
-    on_chains = sum(chain["length"] for chain in chains if chain["error"] is None)
+    # Spare flops in use are on chains but not in the count of scan flops.
+    on_chains = sum(chain["length"] - chain.get("spares", 0) for chain in chains if chain["error"] is None)
     if on_chains != table["scan_flops"]:
         print(f"{table['scan_flops'] - on_chains} scan flops are on no complete chain")
     return failures, on_chains, table["scan_flops"], cycles
