@@ -12,10 +12,10 @@ index e63711a..6912ff9 100644
      "rtl/cardinal_rrt.v"
 diff --git a/rtl/rrt_irq_enable.v b/rtl/rrt_irq_enable.v
 new file mode 100644
-index 0000000..2a3cd9b
+index 0000000..40e836f
 --- /dev/null
 +++ b/rtl/rrt_irq_enable.v
-@@ -0,0 +1,30 @@
+@@ -0,0 +1,36 @@
 +// Interrupt enables of CONTROL and the interrupt output that they select.
 +module rrt_irq_enable (
 +    input  wire       clk,
@@ -23,31 +23,37 @@ index 0000000..2a3cd9b
 +    input  wire       control_write,
 +    input  wire       control_read,
 +    input  wire [1:0] wdata,
-+    input  wire       done_flag,
-+    input  wire       rejected,
-+    output wire       done_irq,
++    input  wire       done_next,     // DONE as it will be after this edge
++    input  wire       rejected_next, // REJECTED as it will be after this edge
++    output reg        done_irq,
 +    output wire [1:0] read_bits
 +);
 +
 +    reg done_mask;
 +    reg rejected_enable;
 +
++    wire done_mask_next = control_write ? wdata[0] : done_mask;
++    wire rejected_enable_next = control_write ? wdata[1] : rejected_enable;
++
++    // The output is registered from the next values, so that it changes in
++    // the same cycle as the flags and bits and never glitches.
 +    always @(posedge clk) begin
 +        if (rst) begin
 +            done_mask <= 1'b0;
 +            rejected_enable <= 1'b0;
-+        end else if (control_write) begin
-+            done_mask <= wdata[0];
-+            rejected_enable <= wdata[1];
++            done_irq <= 1'b0;
++        end else begin
++            done_mask <= done_mask_next;
++            rejected_enable <= rejected_enable_next;
++            done_irq <= (done_next & ~done_mask_next) | (rejected_next & rejected_enable_next);
 +        end
 +    end
 +
-+    assign done_irq = (done_flag & ~done_mask) | (rejected & rejected_enable);
 +    assign read_bits = {rejected_enable, done_mask} & {2{control_read}};
 +
 +endmodule
 diff --git a/rtl/rrt_regs.v b/rtl/rrt_regs.v
-index 1f70583..9bc50ad 100644
+index 1f70583..2126c35 100644
 --- a/rtl/rrt_regs.v
 +++ b/rtl/rrt_regs.v
 @@ -21,7 +21,7 @@ module rrt_regs #(
@@ -59,16 +65,25 @@ index 1f70583..9bc50ad 100644
      output wire         done,
      output reg          obs_clear,
      output wire [15:0]  step_size,
-@@ -76,15 +76,32 @@ module rrt_regs #(
+@@ -76,16 +76,41 @@ module rrt_regs #(
      wire accept = write & ~guard;
  
      // CONTROL AND STATUS
 +    reg        done_flag;
      reg        rejected;
      reg [15:0] dropped_beats;
--
--    assign done = done_irq;
 +    wire [1:0] control_read_bits;
+ 
+-    assign done = done_irq;
++    // A query's end wins over a clear in the same cycle, and so does a
++    // rejected write. The next values also feed the registered interrupt.
++    wire       done_next = ~rst & (query_end | (done_flag & ~(irq_write & acc_wdata[0])));
++    wire       rejected_next = ~rst & ((guarded_hit & guard) | (rejected & ~(irq_write & acc_wdata[1])));
++
++    always @(posedge clk) begin
++        done_flag <= done_next;
++        rejected <= rejected_next;
++    end
 +
 +    assign done = done_flag;
 +
@@ -81,8 +96,8 @@ index 1f70583..9bc50ad 100644
 +        .control_write (control_write),
 +        .control_read  (acc_valid & ~acc_write & in_page0 & (page0_index == 4'd1)),
 +        .wdata         (acc_wdata[2:1]),
-+        .done_flag     (done_flag),
-+        .rejected      (rejected),
++        .done_next     (done_next),
++        .rejected_next (rejected_next),
 +        .done_irq      (done_irq),
 +        .read_bits     (control_read_bits)
 +    );
@@ -91,23 +106,28 @@ index 1f70583..9bc50ad 100644
          if (rst) begin
              run_enable <= 1'b0;
 -            done_irq <= 1'b0;
-+            done_flag <= 1'b0;
-             rejected <= 1'b0;
+-            rejected <= 1'b0;
              obs_clear <= 1'b0;
              query_starting <= 1'b0;
-@@ -96,9 +113,9 @@ module rrt_regs #(
+             dropped_beats <= 16'd0;
+@@ -95,16 +120,6 @@ module rrt_regs #(
+             if (control_write) begin
                  run_enable <= acc_wdata[0];
              end
-             if (query_end) begin
+-            if (query_end) begin
 -                done_irq <= 1'b1;
-+                done_flag <= 1'b1;
-             end else if (irq_write & acc_wdata[0]) begin
+-            end else if (irq_write & acc_wdata[0]) begin
 -                done_irq <= 1'b0;
-+                done_flag <= 1'b0;
+-            end
+-            if (guarded_hit & guard) begin
+-                rejected <= 1'b1;
+-            end else if (irq_write & acc_wdata[1]) begin
+-                rejected <= 1'b0;
+-            end
+             if (dropped & ~&dropped_beats) begin
+                 dropped_beats <= dropped_beats + 16'd1;
              end
-             if (guarded_hit & guard) begin
-                 rejected <= 1'b1;
-@@ -315,7 +332,7 @@ module rrt_regs #(
+@@ -315,7 +330,7 @@ module rrt_regs #(
          case (page0_index)
              4'd0: page0_value = BLOCK_ID;
              4'd1: page0_value = {31'd0, run_enable};
@@ -116,7 +136,7 @@ index 1f70583..9bc50ad 100644
              4'd5: page0_value = {24'd0, obs_count};
              4'd6: page0_value = {16'd0, step_size_q};
              4'd7: page0_value = {24'd0, goal_bias_q};
-@@ -341,7 +358,8 @@ module rrt_regs #(
+@@ -341,7 +356,8 @@ module rrt_regs #(
      wire [31:0] read_value = ({32{in_page0}} & page0_value)
                             | ({32{in_limit}} & limit_value)
                             | ({32{in_joint}} & joint_value)
@@ -149,7 +169,7 @@ index ff8d669..60024e9 100755
      log=$build/lint_$top.log
      if verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD "$tests/lint.vlt" $rtl $models -v "$cells" --top-module $top >"$log" 2>&1; then
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0c57f43..f96d681 100644
+index 0c57f43..fc8b20e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -113,7 +113,8 @@ Ports
@@ -162,7 +182,7 @@ index 0c57f43..f96d681 100644
     * - ``scan_enable``, ``scan_mode``
       - in
       - 1
-@@ -172,9 +173,46 @@ and keeps the engine.
+@@ -172,9 +173,48 @@ and keeps the engine.
  Interrupt
  ---------
  
@@ -181,10 +201,12 @@ index 0c57f43..f96d681 100644
 +
 +Both CONTROL bits are 0 at reset and after a write of RUN alone, and
 +``done_irq`` then behaves exactly as it did before the bits existed: it
-+follows DONE only. ``done_irq`` is a function of the two flags and the two
-+bits alone, so it changes in the cycle in which one of them changes: a flag
-+in the cycle after its event, a bit in the cycle after the CONTROL write is
-+performed. Writing a bit never changes a flag:
++follows DONE only. Software must write 0 to the reserved bits of CONTROL, as
++to every register; software that wrote 1 to bits 2:1 before the bits existed
++now masks DONE or enables REJECTED. ``done_irq`` is registered from the next
++values of the two flags and the two bits, so it changes in the same cycle as
++they do: a flag in the cycle after its event, a bit in the cycle after the
++CONTROL write is performed. Writing a bit never changes a flag:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -198,10 +220,10 @@ index 0c57f43..f96d681 100644
 +       stays set
 +   * - DONE_MASK 1 to 0
 +     - no change
-+     - ``done_irq`` rises
++     - ``done_irq`` is high from the next cycle
 +   * - REJECTED_EN 0 to 1
 +     - no change
-+     - ``done_irq`` rises
++     - ``done_irq`` is high from the next cycle
 +   * - REJECTED_EN 1 to 0
 +     - no change
 +     - ``done_irq`` falls unless DONE and DONE_MASK 0 hold it
@@ -212,7 +234,7 @@ index 0c57f43..f96d681 100644
  
  Register port
  -------------
-@@ -216,7 +254,7 @@ set, and the write sets STATUS.REJECTED instead.
+@@ -216,7 +256,7 @@ set, and the write sets STATUS.REJECTED instead.
       - CONTROL
       - RW
       - 0
@@ -221,7 +243,7 @@ index 0c57f43..f96d681 100644
     * - 0x008
       - STATUS
       - RO
-@@ -315,7 +353,10 @@ set, and the write sets STATUS.REJECTED instead.
+@@ -315,7 +355,10 @@ set, and the write sets STATUS.REJECTED instead.
  
  OUTCOME codes: 0 none, 1 PATH_FOUND, 2 TREE_FULL, 3 ITER_LIMIT,
  4 INVALID_ENDPOINT. STATUS.BUSY is set from the cycle after a goal beat
@@ -233,7 +255,23 @@ index 0c57f43..f96d681 100644
  OUTCOME, ITERATIONS, NODES, PAIRS and PATH_LENGTH are cleared when a query
  begins and hold their final values after it ends. Reserved bits read 0. The reset values of the limits and
  twists accept every angle as inside the limits and give zero twist. Because
-@@ -336,7 +377,8 @@ Resets
+@@ -324,8 +367,13 @@ steps across 180 degrees (0x7FFF to 0x8000), so software sets real limits
+ before a query.
+ 
+ Software loads the constants and obstacles, sets CONTROL.RUN, and then sends
+-tasks. After ``done_irq`` it reads STATUS and the counters and writes 1 to
+-IRQ.DONE, which lets the next task in.
++tasks. After ``done_irq`` it reads STATUS and handles each flag that is set.
++For DONE it reads the counters and writes 1 to IRQ.DONE, which lets the next
++task in. For REJECTED, which raises the interrupt only with REJECTED_EN set, it writes the
++ignored configuration again once STATUS.BUSY is clear and writes 1 to
++IRQ.REJECTED. ``done_irq`` stays high while either flag that CONTROL lets
++through is set, so an interrupt routine that clears only DONE is entered
++again.
+ 
+ Resets
+ ------
+@@ -336,7 +384,8 @@ Resets
     * - reset
       - effect
     * - ``rst_core_n`` alone
@@ -243,7 +281,7 @@ index 0c57f43..f96d681 100644
         and the obstacle list, the held start and any query or path are
         dropped. ``task_ready``, ``obs_ready``, ``path_valid``, ``done_irq``
         and ``reg_ack`` are low while the core is in reset. A register access
-@@ -348,7 +390,8 @@ Resets
+@@ -348,7 +397,8 @@ Resets
     * - ``rst_reg_n`` alone
       - The port side returns to idle and ``reg_ack`` falls. The core side
         sees the request fall and returns its acknowledge to idle. A write the
@@ -253,22 +291,22 @@ index 0c57f43..f96d681 100644
     * - both
       - Both of the above.
  
-@@ -398,3 +441,10 @@ Requests that meet
+@@ -398,3 +448,10 @@ Requests that meet
       - Waits, because ``obs_ready`` is low while 128 are held.
     * - IRQ.DONE written while a query runs
       - No effect on the running query; DONE is set again when it ends.
 +   * - a guarded write during a query with REJECTED_EN set
-+     - REJECTED is set and ``done_irq`` rises in the next cycle, while the
-+       query runs on.
-+   * - IRQ.REJECTED written in the cycle that a guarded write is rejected
-+     - REJECTED stays set, as the rejection is the later event.
++     - REJECTED is set and ``done_irq`` is high from the next cycle, while
++       the query runs on.
++   * - a CONTROL write performed in the cycle that a query ends
++     - DONE is set, and ``done_irq`` follows DONE with the new bits.
 +   * - a query ends in the cycle that IRQ.DONE is written
 +     - DONE stays set.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 7002ae7..b7f8a30 100644
+index 7002ae7..b4c49cc 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -333,6 +333,19 @@ them: its search takes the key from a sequencer register and its step has a
+@@ -333,6 +333,21 @@ them: its search takes the key from a sequencer register and its step has a
  unit of its own. An assertion in ``cardinal_rrt`` forbids a step and the
  sequencer writing port 2 in one cycle.
  
@@ -278,7 +316,9 @@ index 7002ae7..b7f8a30 100644
 +The register bank holds CONTROL and the two flags, DONE and REJECTED, in
 +ungated flops that reset with the core. CONTROL.DONE_MASK and
 +CONTROL.REJECTED_EN select which flags drive ``done_irq``, which is the OR of
-+DONE gated by the inverted mask and REJECTED gated by the enable. The flags
++DONE gated by the inverted mask and REJECTED gated by the enable, registered
++from the next values of the flags and bits so that it never glitches and
++changes in the same cycle as they do. The flags
 +are set and cleared as before and read in STATUS unmasked, so ``task_ready``
 +still waits for DONE to be cleared whatever the mask. Both bits are 0 after a
 +core reset and after any CONTROL write that leaves them 0, which is what

@@ -601,7 +601,7 @@ def main():
         """The first base net proved equal to NET, or None."""
         if net not in proved:
             proved[net] = None
-            for candidate in base_by_word.get(patched_values[net], [])[:4]:
+            for candidate in base_by_word.get(patched_values[net], [])[:16]:
                 if prover.prove([f"{prover.signal('a', candidate)} == {prover.signal('b', net)}"])[0]:
                     proved[net] = candidate
                     break

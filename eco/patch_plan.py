@@ -80,14 +80,31 @@ def main():
     for port, register in sorted(table["state"].items()):
         lines.append(f"state {port} {{{register}}}")
 
+    # A net that Yosys keeps under two names is one net, named by the patch
+    # port where it is one.
     mapped = open(os.path.join(patch_dir, "mapped.v")).read()
-    if re.search(r"^\s*assign\b", mapped, re.M):
-        sys.exit("the mapped patch has assign statements")
+    aliases = {}
+    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", mapped, re.M):
+        left, right = netlist_patch.net_name(left), netlist_patch.net_name(right)
+        if not re.fullmatch(r"[A-Za-z_]\w*", right):
+            sys.exit(f"the mapped patch assigns {right} to {left}")
+        if re.match(r"(cut|state|end)_", left):
+            aliases[right] = left
+        else:
+            aliases[left] = right
+
+    def canonical(net):
+        seen = set()
+        while net in aliases and net not in seen:
+            seen.add(net)
+            net = aliases[net]
+        return net
+
     for cell, name, connections in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\S+)\s*\((.*?)\);", mapped, re.S | re.M):
         if cell in ("module", "input", "output", "wire"):
             continue
         pins = re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections)
-        text = " ".join(f"{{{pin} {netlist_patch.net_name(net)}}}" for pin, net in pins)
+        text = " ".join(f"{{{pin} {canonical(netlist_patch.net_name(net))}}}" for pin, net in pins)
         lines.append(f"gate {netlist_patch.net_name(name)} {cell} {text}")
 
     with open(os.path.join(patch_dir, "plan.txt"), "w") as handle:
