@@ -20,6 +20,10 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(name) for name in bench.get(key) or []]
+    # The bench reads its command streams from the copy.
+    cases = [name for name in bench.get("data") or [] if name.endswith("tests/cases")]
+    if cases:
+        bench["plusargs"] = [f"{entry} +cases={cases[0]}" for entry in bench["plusargs"]]
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = moved(design[key])
