@@ -681,7 +681,7 @@ row of 16 LVT cells, 6.70 um long:
      - constants
 
 Every input of a group, the flops' clock, scan enable and scan input among
-them, is tied through the group's tie-low cell (net ``spare_gNNN_tie_lo``),
+them, is tied through the group's tie-low cell (net ``spare_gNNN_low``),
 and every output is open, so a group draws leakage only. Cells are named
 ``spare_gNNN_KIND``.
 

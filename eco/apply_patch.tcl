@@ -53,7 +53,7 @@ dict for {port choices} $cuts {
 set free [dict create]
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
-    set tie [$block findNet [regsub {^(spare_g[0-9]+)_.*$} [$inst getName] {\1}]_tie_lo]
+    set tie [$block findNet [regsub {^(spare_g[0-9]+)_.*$} [$inst getName] {\1}]_low]
     set unused 1
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} { set unused 0 }

@@ -129,7 +129,9 @@ proc add_group {x y why {min_gap 0}} {
     }
     set block [ord::get_db_block]
     set group [format g%03d [llength $::spare_groups]]
-    set tie_net [odb::dbNet_create $block spare_${group}_tie_lo]
+    # The tie net has a name of its own: a net named like its tie cell
+    # makes the written netlist declare one name twice.
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
     set cursor $sx
     set cells {}
     foreach {kind cell} $::spare_kinds {
@@ -296,5 +298,5 @@ foreach group $spare_groups {
     foreach {kind cell} $spare_kinds {
         if {![string match flop_* $kind]} { [$block findInst spare_${name}_$kind] setDoNotTouch 1 }
     }
-    [$block findNet spare_${name}_tie_lo] setDoNotTouch 1
+    [$block findNet spare_${name}_low] setDoNotTouch 1
 }

@@ -59,7 +59,7 @@ switch -- $spoil {
         $victim setPlacementStatus $status
     }
     net {
-        set foreign spare_[lindex [split [lindex [lindex $listed end] 0] _] 1]_tie_lo
+        set foreign spare_[lindex [split [lindex [lindex $listed end] 0] _] 1]_low
         foreach iterm [$victim getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm disconnect
@@ -93,7 +93,7 @@ foreach entry $listed {
     }
     if {[$inst getOrient] ne $orient} { fail "$name is $orient in the list and [$inst getOrient] here" }
     if {![$inst isFixed]} { fail "$name is [$inst getPlacementStatus], not fixed" }
-    set tie spare_${group}_tie_lo
+    set tie spare_${group}_low
     if {$name in $used} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -115,7 +115,7 @@ foreach entry $listed {
 # TIE NETS
 # Each carries its own group's inputs and nothing else.
 dict for {group insts} $groups {
-    set net [$block findNet spare_${group}_tie_lo]
+    set net [$block findNet spare_${group}_low]
     if {$net eq "NULL"} {
         fail "group $group has no tie net"
         continue
