@@ -145,7 +145,8 @@ eco-patch:
 # The change on the signed-off base (variant eco), as the variant 'irq'.
 IRQ_VARIANT = irq
 IRQ_RESULTS = $(WORK_HOME)/results/asap7/cardinal_rrt/$(IRQ_VARIANT)
-ECO_CLOCK_REFERENCE = u_regs/run_enable$$_SDFFE_PP0P_
+# The register whose flop clocks the new ones, named without its flop kind
+ECO_CLOCK_REFERENCE = u_regs/run_enable
 eco-irq:
 	rm -rf $(IRQ_RESULTS) $(WORK_HOME)/logs/asap7/cardinal_rrt/$(IRQ_VARIANT) $(WORK_HOME)/reports/asap7/cardinal_rrt/$(IRQ_VARIANT)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_OUT=$(IRQ_RESULTS) ECO_PLAN=$(ECO_DIR)/plan.txt ECO_START_ODB=6_1_fill.odb ECO_START_SDC=6_1_fill.sdc \
@@ -466,7 +467,7 @@ base-digest:
 
 # A rebuild's digests against the recorded ones.
 check-base-digest: base-digest
-	diff $(BASE_DIGEST_RECORD) $(DIGEST) && echo "BASE_DIGEST PASS"
+	sed '/^#/d' $(BASE_DIGEST_RECORD) | diff - $(DIGEST) && echo "BASE_DIGEST PASS"
 
 # The check must fail on the base rebuilt with the committed swap list short
 # of its last line.
@@ -482,6 +483,7 @@ own-checks:
 	scripts/run_checks.sh \
 		spares "$(MAKE) --no-print-directory check-spares" \
 		spares_spoiled "$(MAKE) --no-print-directory check-spares-spoiled" \
+		base_digest "$(MAKE) --no-print-directory check-base-digest" \
 		vt "$(MAKE) --no-print-directory check-vt" \
 		regfile_ports "$(MAKE) --no-print-directory check-regfile-ports" \
 		xprop "$(MAKE) --no-print-directory xprop" \

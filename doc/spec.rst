@@ -702,11 +702,13 @@ repair. Placement follows three rules:
 A group keeps 6 um from every macro, the keep-out and the core edge, so it
 stands in no macro channel and no pin row. Where a cell can be reached in no
 other way, a group may come to 3 um. On the placement of release 1.2's RTL
-this gives 78 groups (1,248 cells, 141.0 um2, 1.1% of the cell area). Four
-bins of cells stay out of reach, in the 10 um channel between goal node 1 and
-the goal hash, where the hash's pins face. They lie up to 38 um from the
-nearest group, the largest distance measured, and every other cell lies
-within 25 um.
+this gives 78 groups (1,248 cells, 141.0 um2, 1.05% of the routed cell
+area). At global placement four bins of cells stay out of reach, in the
+10 um channel between goal node 1 and the goal hash, where the hash's pins
+face, up to 38 um from the nearest group. Clock and repair buffers added
+later stand in the macro channels and along the north edge, and on the
+routed block of runs/017 the farthest cell lies 49.4 um from a group, at
+(21, 177) um by the north-west macros, with 10 cells beyond 25 um.
 
 A metal-only change can neither swap nor resize a cell, so the base ends with
 at least 10 ps of setup and hold slack at every corner, and the flow repairs

@@ -81,7 +81,11 @@ proc take_spare {master point} {
 
 # The register bank's ungated control flops give the new flops their clock,
 # scan enable and place in the chain.
-set reference [$block findInst $::env(ECO_CLOCK_REFERENCE)]
+# The flop is named by its register; Yosys appends the flop kind after a '$'.
+set reference NULL
+foreach inst [$block getInsts] {
+    if {[string match "$::env(ECO_CLOCK_REFERENCE)\$*" [$inst getName]]} { set reference $inst }
+}
 if {$reference eq "NULL"} { utl::error FLW 973 "No reference flop $::env(ECO_CLOCK_REFERENCE)" }
 set clock_net [[$reference findITerm CLK] getNet]
 if {[scan_clock_root $reference] ne "clk_core"} { utl::error FLW 974 "The reference flop is not clocked from clk_core" }

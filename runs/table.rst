@@ -295,3 +295,30 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      - 0 judged markers
      - 13,211
+   * - 017 release 1.3 trial, spare groups on release 1.2's placement (``trial13``)
+     - 6718361
+     - global route with repair
+     - +10.250 (global route)
+     -
+     - after 87 hold buffers
+     - 0
+     -
+     -
+   * - 017 release 1.3 first build, clean checkout, variant eco (203 swaps); sign-off stopped on the tie-net names
+     - 6718361
+     - ECO
+     - +14.3 (-16.8 before the ECO)
+     - 0
+     - +10.2
+     - 0
+     -
+     - 13,376
+   * - 017 same layout, tie nets renamed (``eco_names``), diagnostic sign-off: SIGNOFF FAIL, routing only
+     - 6718361
+     - sign-off
+     - +14.3
+     - 0
+     - +10.2
+     - 0
+     - 0 judged markers; 1 routing marker (M2 corner spacing)
+     - 13,376

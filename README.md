@@ -32,6 +32,21 @@ run. The clock tree's skew, two SRAM clock leads and the hold-buffer count
 miss the specification's clock tree targets and the release's aims, which
 no sign-off check holds, and the skew is listed in `signoff/pending`.
 
+**Release 1.3 (spare cells) is open.** Its base adds 78 groups of spare
+cells (1,248 cells, 1.05% of cell area) for metal-only changes, with at
+least 10 ps of setup and hold at every corner. Its first clean-checkout build
+(runs/017, commit `6718361`) routed with every slack at least +10 ps after
+the ECO (setup +14.3 ps at SS, hold +10.2 ps at FF), but its sign-off stopped
+because each spare tie net was named like its tie cell, which the written
+netlist cannot hold. On a copy of that layout with the tie nets renamed,
+sign-off passed 28 checks and failed one routing marker (a corner spacing on
+M2 that the router did not report), and the own checks passed. The naming is
+fixed from commit `33592cb`; the release build is to be run again from a
+clean checkout. Release 1.4, the interrupt enables as a metal-only change on
+those spares, is written (`eco/`) and its patched sources pass the bench,
+coverage and mutants through `signoff/cardinal_rrt_irq.toml`; it has not
+been signed off. Release 1.2 below remains the signed-off release.
+
 **RTL freeze.** The RTL was frozen at commit `bf4b654`. Commit `2545bde`
 changes it for two reasons, given in its message: the lane count, from the
 trial synthesis of runs/001 and the per-lane throughput goal, and a
@@ -46,8 +61,9 @@ fails on any other. Every signal pin has a fixed place from the pin map
 check fails on any pin that differs from the committed map in edge,
 position, layer or shape. The map is that of release 1.1.
 
-The figures come from the recording run of runs/016 on commit `2545bde`.
-Later commits change documents and records only.
+The figures come from the recording run of runs/016 on commit `2545bde`,
+release 1.2. Later commits add the spare cells of release 1.3 and the change
+of release 1.4, whose figures are in runs/017 until 1.3 signs off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -146,7 +162,8 @@ The repository carries no tags; each release is named by its commit.
 | `tests/` | case generator and cases, unit benches of the kinematics, search and port units |
 | `model/` | bit-exact Python reference model and its self-tests |
 | `scripts/` | kinematics schedule generator, floorplan, scan, clock, view and cell-count scripts, check runner |
-| `flow/` | constraints by mode, the ORFS configuration, the block's Tcl hooks and the ECO stage |
+| `flow/` | constraints by mode, the ORFS configuration, the block's Tcl hooks, the spare cell groups and the ECO stage |
+| `eco/` | release 1.4's change as a patch on a copy of the sources, and the scripts that find the netlist difference, map it onto spare cells and wire it on metal alone |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface notes, design review, integration notes |
 | `runs/` | table of runs, a record of each run that decided something, and the sign-off record `signoff.csv` |
@@ -172,6 +189,9 @@ and installs the plain Debian packages it calls.
 | `make proof-check-done` | the k-induction proof that the default mutant draw's survivor changes no output |
 | `make eco` | the threshold-swap repair of setup and hold on the routed database, streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
 | `make signoff SIGNOFF_VARIANT=eco NUM_CORES=8` | every missing stage, the ECO, the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew |
+| `make check-spares`, `check-spares-spoiled` | every spare group against the list that placed it; the spoiled runs must fail |
+| `make check-base-digest` | the base's instances (master, place, orientation, fill included) against `runs/base_digest.txt`; `make eco-swaps` writes the ECO's swap list to `flow/base_swaps.txt`, which a rebuild applies |
+| `make eco-synth`, `eco-patch`, `eco-irq` | release 1.4: the patched copy and its synthesis, the netlist difference mapped onto the spare kinds, and the metal-only change on the signed-off base as the variant `irq` |
 | `make views SIGNOFF_VARIANT=eco` | the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make views-check SIGNOFF_VARIANT=eco` | the abstract against the GDS and each timing model against the block's own port timing |
 | `make views-check-spoiled SIGNOFF_VARIANT=eco` | both checks on spoiled copies of the views, each of which must fail |
