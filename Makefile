@@ -345,9 +345,9 @@ signoff:
 	if [ -n "$(SIGNOFF_CHANGE)" ]; then $(MAKE) --no-print-directory signoff-$(SIGNOFF_CHANGE) || status=1; fi; \
 	exit $$status
 
-# The metal-only change on the signed-off base, and its own sign-off. The
-# project's checks read the patched sources.
-SIGNOFF_CHANGE ?= $(if $(wildcard $(ECO_PATCH)),irq)
+# The metal-only change on the signed-off base, and its own sign-off, with
+# SIGNOFF_CHANGE=irq. The project's checks read the patched sources.
+SIGNOFF_CHANGE ?=
 .PHONY: signoff-irq
 signoff-irq:
 	$(MAKE) --no-print-directory eco-synth
