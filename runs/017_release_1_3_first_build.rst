@@ -223,6 +223,24 @@ repeatability of the base up to global route was seen. A dry run of the
 release 1.4 patch on its clock-tree database mapped the change onto 19 spare
 gates and 3 spare flops, with ``done_irq`` at +247.5 ps setup from estimates.
 
+Release 1.4 change on this layout
+---------------------------------
+
+``make eco-irq`` was started on a copy of this build's ECO variant with the
+tie nets renamed (commit ``cc45fe0`` scripts). The netlist difference against
+the patched synthesis proved its register pairing and every cut
+(``PROOF done_flag$_DFF_P_ computes what done_irq$_SDFFE_PP0P_ does``) and
+mapped the change onto 19 spare gates and 3 spare flops within 20 um of their
+aims. The new flops took ``clknet_leaf_548_clk_core_regs``, the leaf of
+``u_regs/run_enable``, with no clock gate between it and ``clk_core``, and
+joined the chain after that flop; 47 nets were touched. The detailed router,
+run in the same session after an incremental global route, worked over the
+whole die: its first pass ended with 775 violations after about 20 minutes at
+37 GB, and its first optimization pass had run 16 minutes when this record
+was written. That run ends with the session and gives no figure. The next
+attempt routes only the touched nets with the others held, as a separate
+session from the DEF.
+
 Not checked
 -----------
 
