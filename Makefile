@@ -342,14 +342,27 @@ signoff:
 		$(MAKE) --no-print-directory $$check FLOW_VARIANT=$(SIGNOFF_VARIANT) \
 			PLACED=$(WORK_HOME)/results/asap7/cardinal_rrt/$(SIGNOFF_VARIANT)/6_final.odb || status=1; \
 	done; \
-	if [ -n "$(SIGNOFF_CHANGE)" ]; then $(MAKE) --no-print-directory signoff-$(SIGNOFF_CHANGE) || status=1; fi; \
+	echo "make signoff: base ($(SIGNOFF_VARIANT)) $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	if [ -n "$(SIGNOFF_CHANGE)" ]; then \
+		change=0; $(MAKE) --no-print-directory signoff-$(SIGNOFF_CHANGE) || { change=1; status=1; }; \
+		echo "make signoff: change $(SIGNOFF_CHANGE) $$([ $$change = 0 ] && echo passed || echo failed)"; \
+	else \
+		echo "make signoff: no change signed off (SIGNOFF_CHANGE is empty)"; \
+	fi; \
 	exit $$status
 
-# The metal-only change on the signed-off base, and its own sign-off, with
-# SIGNOFF_CHANGE=irq. The project's checks read the patched sources.
-SIGNOFF_CHANGE ?=
+# The base alone (release 1.3), without the change that the patch makes.
+.PHONY: signoff-base
+signoff-base:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CHANGE=
+
+# The metal-only change on the signed-off base, and its own sign-off. It runs
+# whenever the patch is in the tree; the project's checks read the patched
+# sources.
+SIGNOFF_CHANGE ?= $(if $(wildcard $(ECO_PATCH)),irq)
 .PHONY: signoff-irq
 signoff-irq:
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-irq

@@ -188,7 +188,8 @@ and installs the plain Debian packages it calls.
 | `make pin-map` | writes `flow/pin_map.csv` from the placed floorplan; the committed map is frozen, and `make check-floorplan` fails on any pin that differs |
 | `make proof-check-done` | the k-induction proof that the default mutant draw's survivor changes no output |
 | `make eco` | the threshold-swap repair of setup and hold on the routed database, streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
-| `make signoff SIGNOFF_VARIANT=eco NUM_CORES=8` | every missing stage, the ECO, the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew |
+| `make signoff SIGNOFF_VARIANT=eco NUM_CORES=8` | every missing stage, the ECO, the whole sign-off and the project's own checks; then, since `eco/interrupt_enables.patch` is in the tree, release 1.4's change on that base (`make signoff-irq`) and its own sign-off; the last lines say which of the two passed. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew |
+| `make signoff-base SIGNOFF_VARIANT=eco NUM_CORES=8` | the same without the change: the release 1.3 base alone (`SIGNOFF_CHANGE=` does the same) |
 | `make check-spares`, `check-spares-spoiled` | every spare group against the list that placed it; the spoiled runs must fail |
 | `make check-base-digest` | the base's instances (master, place, orientation, fill included) against `runs/base_digest.txt`; `make eco-swaps` writes the ECO's swap list to `flow/base_swaps.txt`, which a rebuild applies |
 | `make eco-synth`, `eco-patch`, `eco-irq` | release 1.4: the patched copy and its synthesis, the netlist difference mapped onto the spare kinds, and the metal-only change on the signed-off base as the variant `irq` |
