@@ -212,7 +212,9 @@ Clocks
 
 ``clk_core`` runs at 1,066 MHz (938 ps), the SoC's LPDDR5X-8533 rate divided
 by eight, so path beats reach the trajectory buffer without a crossing.
-``clk_reg`` runs at 250 MHz and is asynchronous to it. In scan shift both run
+``clk_reg`` runs at 250 MHz and is asynchronous to it.
+``clk_reg`` may stop between register accesses, outside a reset: the core uses
+it only for the register port, and a query runs to its end with it stopped. In scan shift both run
 at 200 MHz. Each clock pin drives its own tree. ``clk_core`` enters at the
 middle of the south edge, and the SRAM macros hang on the register tree ahead
 of the registers' mean, which pays for most of their 50 ps input hold. The

@@ -4,7 +4,9 @@ Cardinal-RRT interface
 This note gives what is seen at the ports and registers of ``cardinal_rrt``.
 Formats and the algorithm are in the specification (*Cardinal-RRT
 specification*). Every transfer on a valid/ready port happens on a rising edge
-of ``clk_core`` with both valid and ready high.
+of ``clk_core`` with both valid and ready high. A source holds valid and its
+data from the cycle valid rises until the beat is taken; the block does so on
+the path port.
 
 Ports
 -----
@@ -146,7 +148,7 @@ are ignored.
 ``task_ready`` is registered. It is high when the core is out of reset,
 CONTROL.RUN is set, no query or path is in progress and STATUS.DONE is clear,
 following those conditions one cycle later, and it falls in the cycle after a
-goal beat is taken.
+goal beat that begins a query is taken; a dropped goal beat leaves it high.
 
 Obstacle port
 -------------
@@ -173,7 +175,9 @@ Interrupt
 ---------
 
 ``done_irq`` rises when a query ends: after its last path beat is taken, or at
-once for an outcome with no path. It stays high until software writes 1 to
+once for an outcome with no path. After a path, STATUS.DONE is set and
+``done_irq`` rises at the third ``clk_core`` edge after the edge at which the
+last path beat is taken. It stays high until software writes 1 to
 IRQ.DONE or the core is reset.
 
 Register port
@@ -184,10 +188,16 @@ raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
 them until ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack``
 falls after it. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 The master must not raise ``reg_req`` again until ``reg_ack`` has fallen. If
-the core is reset while ``reg_ack`` is high, ``reg_ack`` falls at once and the
-access counts as done, and the master lowers ``reg_req`` as usual.
+the core is reset while ``reg_ack`` is high, ``reg_ack`` falls at the third
+``clk_reg`` edge after ``rst_core_n`` falls, the access counts as done, and the
+master lowers ``reg_req`` as usual.
 
-An access takes about two ``clk_reg`` and four ``clk_core`` cycles each way.
+``reg_ack`` rises at most four ``clk_reg`` and five ``clk_core`` cycles after
+``reg_req`` rises, and falls at most four ``clk_reg`` and three ``clk_core``
+cycles after ``reg_req`` falls, with one cycle of each clock more where a
+synchronizer resolves late: the request is captured at the port, passes a
+two-flop synchronizer into the core, is taken and performed, and the
+acknowledge level passes a two-flop synchronizer back to the ``reg_ack`` flop.
 Registers are 32 bits at byte addresses that are multiples of 4; address bits
 1:0 are ignored. Reads of unlisted addresses return 0 and writes to them are
 ignored.
@@ -317,7 +327,9 @@ OUTCOME codes: 0 none, 1 PATH_FOUND, 2 TREE_FULL, 3 ITER_LIMIT,
 4 INVALID_ENDPOINT. STATUS.BUSY is set from the cycle after a goal beat
 begins a query until the query ends, and STATUS.DONE mirrors ``done_irq``.
 OUTCOME, ITERATIONS, NODES, PAIRS and PATH_LENGTH are cleared when a query
-begins and hold their final values after it ends. Reserved bits read 0. The reset values of the limits and
+begins and hold their final values after it ends; read during a query,
+ITERATIONS, NODES, PAIRS and PATH_LENGTH count up as the work is done, and
+OUTCOME reads 0 until the outcome is decided in the query's last cycles. Reserved bits read 0. The reset values of the limits and
 twists accept every angle as inside the limits and give zero twist. Because
 steps are measured from the lower limit, a joint with the reset limits never
 steps across 180 degrees (0x7FFF to 0x8000), so software sets real limits
@@ -338,17 +350,23 @@ Resets
    * - ``rst_core_n`` alone
      - Every core register returns to its reset value, CONTROL.RUN included,
        and the obstacle list, the held start and any query or path are
-       dropped. ``task_ready``, ``obs_ready``, ``path_valid``, ``done_irq``
-       and ``reg_ack`` are low while the core is in reset. A register access
+       dropped. ``task_ready``, ``obs_ready``, ``path_valid`` and
+       ``done_irq`` fall at the third ``clk_core`` edge after ``rst_core_n``
+       falls, and ``reg_ack`` at the third ``clk_reg`` edge after it; all
+       stay low while the core is in reset. A register access
        pending on the port side is acknowledged without effect once the core
        is out of reset (read data 0). An access that the port side had begun
        when it saw the core reset is acknowledged without effect once the core
        is out of reset (read data 0). An access raised while the reset is
        seen waits and is performed after it.
    * - ``rst_reg_n`` alone
-     - The port side returns to idle and ``reg_ack`` falls. The core side
-       sees the request fall and returns its acknowledge to idle. A write the
-       core had already performed stays done.
+     - The port side returns to idle and ``reg_ack`` falls at the third
+       ``clk_reg`` edge after ``rst_reg_n`` falls. The core side sees the
+       request fall and returns its acknowledge to idle. A write the core had
+       already performed stays done. The master lowers ``reg_req`` while
+       ``rst_reg_n`` is low; a ``reg_req`` still high after the reset is taken
+       as a new request, and an access cut by the reset may or may not have
+       been performed.
    * - both
      - Both of the above.
 

@@ -129,8 +129,9 @@ Sampler
 The sampler is a 64-bit xorshift generator, loaded from the seed registers at
 the start of each query (a zero seed is replaced by ``0x9E3779B97F4A7C15``). One
 draw is ``s ^= s << 13; s ^= s >> 7; s ^= s << 17`` on 64 bits. A random sample
-takes two draws: joints 0 to 3 are the four 16-bit fields of the first, from
-the bottom, and joints 4 to 6 the three low fields of the second.
+takes two draws: joints 0 to 3 are the four 16-bit fields of s after the
+first draw, from the bottom, and joints 4 to 6 the three low fields of s after
+the second.
 
 Each tree has its own 8-bit sample count, cleared at the start of a query. With
 the goal-bias register N at zero every sample is random. Otherwise, each time
@@ -185,7 +186,8 @@ Query
 ~~~~~
 
 #. Write the start as node 0 of the start tree and the goal as node 0 of the
-   goal tree, and validate the start, then the goal. If either fails, the
+   goal tree, and validate the start and, only if it passes, the goal. If
+   either fails, the
    query ends with outcome INVALID_ENDPOINT and no path.
 #. Insert both roots into their hash buckets. Tree A, the active tree, is the
    start tree and tree B the goal tree. Each iteration then runs the steps
@@ -426,9 +428,14 @@ count whose trial synthesis came nearest the planned size. With 16 spheres and
 two). The figure ``validate_cycles`` is 1,024 times the busy cycles divided by
 the sphere-obstacle pairs tested, where busy cycles run from each query's goal
 beat to its last path beat as seen at the ports, summed over the workload, and
-the pairs come from the status counter. The target is 1088 / L cycles, so that
-``validate_cycles`` times L is at most 1,088 at any lane count. At one lane
-that leaves 64 cycles of overhead for each full check (32 at two lanes).
+the pairs come from the status counter. The target, 1,088 cycles, is met at
+the lane count that is built, one lane, where it leaves 64 cycles of overhead
+for each full check. Two and four lanes miss 1088 / L: two lanes measured 552
+against 544 (runs/013), and four lanes, with 16 spheres, 64 obstacles, tasks
+back to back and ``path_ready`` held high, 292 to 295 (1,169 to 1,180 times L)
+on a sustained arm workload of 14 queries and 283 (1,131 to 1,134 times L) on
+a workload in which no sphere hits, against 272; the four-lane figures come
+from bench runs at ``COLLISION_LANES`` = 4 that no run record here holds.
 
 This implementation overlaps the kinematics of each pass with the previous
 pass, and overlaps the following across validations:
