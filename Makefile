@@ -431,15 +431,24 @@ test:
 # database, by default the latest stage database of the flow variant.
 CHECKED ?= $(lastword $(sort $(wildcard $(RESULTS)/[3-6]_[a-z]*.odb)))
 
-.PHONY: check-vt check-regfile-ports xprop xprop-short scan-shift own-checks check-spares check-spares-spoiled base-digest check-base-digest \
+.PHONY: check-vt check-regfile-ports check-regfile-ports-spoiled xprop xprop-short scan-shift own-checks check-spares check-spares-spoiled base-digest check-base-digest \
 	check-base-digest-spoiled
 
 check-vt:
 	DATABASE=$(abspath $(CHECKED)) openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_vt_share.tcl
 
+# Each read port's worst path through its read data, from any startpoint.
+REGFILE_SPOIL ?=
 check-regfile-ports:
-	$(ORFS) DATABASE=$(abspath $(CHECKED)) run RUN_SCRIPT=$(CURDIR)/scripts/check_regfile_ports.tcl \
-		RUN_LOG_NAME_STEM=check_regfile_ports
+	REGFILE_SPOIL=$(REGFILE_SPOIL) $(ORFS) DATABASE=$(abspath $(CHECKED)) run RUN_SCRIPT=$(CURDIR)/scripts/check_regfile_ports.tcl \
+		RUN_LOG_NAME_STEM=check_regfile_ports$(if $(REGFILE_SPOIL),_spoiled)
+
+# The check must fail when the register that launches the worst bypass path
+# is 400 ps slower, which a check of the address flops alone does not see.
+check-regfile-ports-spoiled:
+	mkdir -p $(WORK_HOME)
+	! $(MAKE) --no-print-directory check-regfile-ports REGFILE_SPOIL=bypass > $(WORK_HOME)/regfile_spoiled.log 2>&1
+	grep '^FAIL regfile ports: .*(bypass)' $(WORK_HOME)/regfile_spoiled.log
 
 xprop:
 	scripts/xprop_sim.sh minimum
@@ -499,6 +508,7 @@ own-checks:
 		base_digest "$(MAKE) --no-print-directory check-base-digest" \
 		vt "$(MAKE) --no-print-directory check-vt" \
 		regfile_ports "$(MAKE) --no-print-directory check-regfile-ports" \
+		regfile_ports_spoiled "$(MAKE) --no-print-directory check-regfile-ports-spoiled" \
 		xprop "$(MAKE) --no-print-directory xprop" \
 		xprop_short "$(MAKE) --no-print-directory xprop-short" \
 		scan_shift "$(MAKE) --no-print-directory scan-shift"

@@ -261,9 +261,11 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 }
 
 # ROUTE
-# Only the touched nets lose their wires. The cells and fill stay, so the
-# base layers do not change.
-global_route -start_incremental
+# Only the touched nets lose their wires, and they are routed in a scratch
+# session in which every other wire is fixed metal (eco/def_hold.py hold,
+# eco/route_scratch.tcl). Their new wires are then encoded into this
+# database, so that the cells, the fill and every other wire stay as they
+# were.
 set removed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -275,8 +277,30 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO_NETS touched=[dict size $touched] wires_removed=$removed"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_irq_route_drc.rpt -droute_end_iter 64 -verbose 1
+set scratch $::env(ECO_OUT)/route
+file mkdir $scratch
+set stream [open $scratch/touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+    if {[$block findNet $name] ne "NULL"} { puts $stream $name }
+}
+close $stream
+write_def $scratch/patched.def
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]]
+exec python3 $::env(PROJECT_DIR)/eco/def_hold.py hold $scratch/patched.def $scratch/touched.txt $scratch/held.def \
+    {*}$lefs >@ stdout 2>@ stderr
+set ::env(SCRATCH_DEF) $scratch/held.def
+set ::env(ROUTED_DEF) $scratch/routed.def
+set ::env(SCRATCH_REPORTS) $scratch
+set ::env(SCRATCH_THREADS) $::env(NUM_CORES)
+if {[catch {exec openroad -no_init -no_splash -exit $::env(PROJECT_DIR)/eco/route_scratch.tcl \
+        > $scratch/route.log 2>@1} message]} {
+    utl::error FLW 979 "The scratch route failed ($scratch/route.log): $message"
+}
+exec grep {^ECO_ROUTE} $scratch/route.log >@ stdout
+exec python3 $::env(PROJECT_DIR)/eco/def_hold.py encode $scratch/routed.def $scratch/touched.txt $scratch/wires.tcl \
+    >@ stdout 2>@ stderr
+source $scratch/wires.tcl
+puts "ECO_ROUTE paths_encoded=$eco_paths"
 check_placement
 
 file mkdir $::env(ECO_OUT)

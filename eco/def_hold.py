@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+"""Holds every wire but those of the changed nets, for a metal-only ECO route.
+
+  def_hold.py hold   PATCHED.def TOUCHED.txt SCRATCH.def LEF...
+  def_hold.py splice PATCHED.def TOUCHED.txt ROUTED.def OUT.def
+  def_hold.py encode ROUTED.def TOUCHED.txt OUT.tcl
+
+hold: writes a copy of the patched layout in which every routed signal net
+that is not listed in TOUCHED.txt becomes a special net whose shapes are its
+wires, segment by segment and via by via, so that the router sees them as
+fixed metal and routes only the listed nets.
+
+splice: copies the routing of the listed nets from the routed copy into the
+patched layout and writes the result. Every other line of the patched layout
+is kept as it is, so every other net keeps its wires exactly.
+
+Both modes fail on a DEF statement of the wiring that they do not read.
+"""
+import re
+import sys
+
+
+def fail(message):
+    print(f"def_hold: FAIL {message}")
+    sys.exit(1)
+
+
+# LEF: DEFAULT WIDTHS AND VIA LAYERS
+def read_lefs(paths, dbu):
+    """Layer widths in DEF units and the layers of each fixed via."""
+    widths = {}
+    cut_layers = set()
+    vias = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        scale = dbu
+        match = re.search(r"DATABASE\s+MICRONS\s+(\d+)", text)
+        if match and int(match.group(1)) != dbu and path == paths[0]:
+            pass
+        for block in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            name, body = block.group(1), block.group(2)
+            kind = re.search(r"\bTYPE\s+(\w+)", body)
+            if not kind:
+                continue
+            if kind.group(1) == "ROUTING":
+                width = re.search(r"^\s*WIDTH\s+([0-9.]+)", body, re.M)
+                if not width:
+                    fail(f"routing layer {name} has no WIDTH in {path}")
+                widths[name] = round(float(width.group(1)) * scale)
+            elif kind.group(1) == "CUT":
+                cut_layers.add(name)
+        for block in re.finditer(r"^\s*VIA\s+(\S+)(?:\s+DEFAULT)?\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M | re.I):
+            name, body = block.group(1), block.group(2)
+            layers = re.findall(r"^\s*LAYER\s+(\S+)\s*;", body, re.M)
+            vias[name] = [layer for layer in layers if layer not in cut_layers]
+    return widths, vias
+
+
+# DEF SECTIONS
+def split_def(text):
+    """The lines before NETS, the NETS entries in order, and the lines after."""
+    start = re.search(r"^NETS\s+(\d+)\s*;\s*$", text, re.M)
+    end = re.search(r"^END NETS\s*$", text, re.M)
+    if not start or not end:
+        fail("no NETS section")
+    body = text[start.end():end.start()]
+    entries = []
+    for entry in re.split(r"(?<=;)\s*\n", body.strip()):
+        entry = entry.strip()
+        if not entry:
+            continue
+        match = re.match(r"-\s+(\S+)", entry)
+        if not match or not entry.endswith(";"):
+            fail(f"NETS entry not read: {entry[:80]}")
+        entries.append((match.group(1), entry))
+    if len(entries) != int(start.group(1)):
+        fail(f"NETS declares {start.group(1)} nets and holds {len(entries)}")
+    return text[:start.start()], entries, text[end.end():]
+
+
+def def_vias(text):
+    """The layers of the vias that the DEF defines."""
+    vias = {}
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.S | re.M)
+    if not section:
+        return vias
+    for entry in re.split(r";\s*\n", section.group(1)):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, body = match.group(1), match.group(2)
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", body)
+        if layers:
+            vias[name] = [layers.group(1), layers.group(2)]
+        else:
+            rects = re.findall(r"\+\s*RECT\s+(\S+)", body)
+            metals = []
+            for layer in rects:
+                if layer not in metals and not layer.startswith("V"):
+                    metals.append(layer)
+            vias[name] = metals
+    return vias
+
+
+def nondefault_widths(text, dbu_widths):
+    rules = {}
+    section = re.search(r"^NONDEFAULTRULES\s+\d+\s*;(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    if not section:
+        return rules
+    for entry in re.split(r";\s*\n", section.group(1)):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        widths = dict(dbu_widths)
+        for layer, width in re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", match.group(2)):
+            widths[layer] = int(width)
+        rules[match.group(1)] = widths
+    return rules
+
+
+# WIRES TO SHAPES
+def tokens_of(entry):
+    return entry.replace("(", " ( ").replace(")", " ) ").split()
+
+
+def wire_shapes(name, entry, widths, rules, vias):
+    """The rectangles and vias of a routed net's wiring, and the DEF text before it."""
+    tokens = tokens_of(entry.rstrip(";"))
+    rule_widths = widths
+    for index, token in enumerate(tokens):
+        if token == "NONDEFAULTRULE":
+            rule = tokens[index + 1]
+            if rule not in rules:
+                fail(f"{name}: nondefault rule {rule} not defined")
+            rule_widths = rules[rule]
+    rects = []
+    placed_vias = []
+    position = 0
+    while position < len(tokens) and tokens[position] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+        position += 1
+    if position == len(tokens):
+        return rects, placed_vias
+    head_end = position
+    position += 1
+    layer = None
+    width = None
+    point = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "+":
+            # Options after the wiring (SOURCE, USE, ...) end it.
+            if tokens[position + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                position += 2
+                layer = None
+                continue
+            break
+        if token == "NEW":
+            layer = None
+            position += 1
+            continue
+        if layer is None:
+            layer = token
+            if layer not in rule_widths:
+                fail(f"{name}: layer {layer} has no width")
+            width = rule_widths[layer]
+            point = None
+            position += 1
+            while position < len(tokens) and tokens[position] in ("TAPER", "TAPERRULE", "STYLE"):
+                if tokens[position] == "TAPER":
+                    width = widths[layer]
+                    position += 1
+                else:
+                    fail(f"{name}: {tokens[position]} not read")
+            continue
+        if token == "(":
+            close = tokens.index(")", position)
+            values = tokens[position + 1:close]
+            if len(values) not in (2, 3):
+                fail(f"{name}: point {values} not read")
+            x = point[0] if values[0] == "*" and point else int(values[0])
+            y = point[1] if values[1] == "*" and point else int(values[1])
+            ext = int(values[2]) if len(values) == 3 else width // 2
+            if point is not None:
+                (x0, y0, e0) = point
+                if x0 != x and y0 != y:
+                    fail(f"{name}: diagonal segment")
+                half = width // 2
+                if y0 == y:
+                    rects.append((layer, min(x0, x) - (e0 if x0 <= x else ext), y - half,
+                                  max(x0, x) + (ext if x0 <= x else e0), y + half))
+                else:
+                    rects.append((layer, x - half, min(y0, y) - (e0 if y0 <= y else ext),
+                                  x + half, max(y0, y) + (ext if y0 <= y else e0)))
+            point = (x, y, ext)
+            position = close + 1
+            continue
+        if token == "RECT":
+            if tokens[position + 1] != "(" or tokens[position + 6] != ")":
+                fail(f"{name}: RECT not read")
+            dx1, dy1, dx2, dy2 = (int(value) for value in tokens[position + 2:position + 6])
+            rects.append((layer, point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2))
+            position += 7
+            continue
+        if token == "VIRTUAL":
+            close = tokens.index(")", position)
+            values = tokens[position + 2:close]
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            point = (x, y, width // 2)
+            position = close + 1
+            continue
+        if token == "MASK":
+            fail(f"{name}: MASK not read")
+        # A via at the current point.
+        if token not in vias:
+            fail(f"{name}: via {token} not defined")
+        if point is None:
+            fail(f"{name}: via {token} without a point")
+        placed_vias.append((layer, token, point[0], point[1]))
+        metals = vias[token]
+        if layer not in metals or len(metals) != 2:
+            fail(f"{name}: via {token} does not join {layer}")
+        layer = metals[1] if metals[0] == layer else metals[0]
+        width = rule_widths[layer]
+        point = (point[0], point[1], width // 2)
+        position += 1
+        if position < len(tokens) and tokens[position] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+            fail(f"{name}: rotated via not read")
+    return rects, placed_vias
+
+
+def connections(entry):
+    """The entry up to its first option: name and pins."""
+    head = entry.rstrip(";")
+    index = head.find("+")
+    return (head if index < 0 else head[:index]).strip()
+
+
+def use_of(entry):
+    match = re.search(r"\+\s*USE\s+(\w+)", entry)
+    return match.group(1) if match else "SIGNAL"
+
+
+def is_routed(entry):
+    return re.search(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b", entry) is not None
+
+
+def hold(patched, touched_path, out, lefs):
+    text = open(patched).read()
+    dbu = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    widths, vias = read_lefs(lefs, dbu)
+    vias.update(def_vias(text))
+    rules = nondefault_widths(text, widths)
+    touched = set(open(touched_path).read().split())
+    head, entries, tail = split_def(text)
+    names = {name for name, _ in entries}
+    missing = touched - names
+    if missing:
+        fail(f"touched nets not in the layout: {sorted(missing)[:5]}")
+    kept = []
+    special = []
+    shapes = 0
+    for name, entry in entries:
+        if name in touched or not is_routed(entry):
+            kept.append(entry)
+            continue
+        rects, placed_vias = wire_shapes(name, entry, widths, rules, vias)
+        lines = [connections(entry) + f" + USE {use_of(entry)}"]
+        for layer, via, x, y in placed_vias:
+            lines.append(f"  + ROUTED {layer} 0 ( {x} {y} ) {via}")
+        for layer, x1, y1, x2, y2 in rects:
+            lines.append(f"  + ROUTED + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+        special.append("\n".join(lines) + " ;")
+        shapes += len(rects) + len(placed_vias)
+    match = re.search(r"^SPECIALNETS\s+(\d+)\s*;(.*?)^END SPECIALNETS\s*$", head, re.S | re.M)
+    if not match:
+        fail("no SPECIALNETS section")
+    count = int(match.group(1)) + len(special)
+    section = f"SPECIALNETS {count} ;{match.group(2)}" + "\n".join(special) + "\nEND SPECIALNETS\n"
+    head = head[:match.start()] + section + head[match.end():]
+    nets = f"NETS {len(kept)} ;\n" + "\n".join(kept) + "\nEND NETS\n"
+    with open(out, "w") as stream:
+        stream.write(head + nets + tail)
+    print(f"def_hold: held {len(special)} nets as {shapes} fixed shapes, {len(kept)} nets left to the router, "
+          f"{len(touched)} of them touched")
+
+
+def splice(patched, touched_path, routed, out):
+    text = open(patched).read()
+    touched = set(open(touched_path).read().split())
+    head, entries, tail = split_def(text)
+    _, routed_entries, _ = split_def(open(routed).read())
+    routed_by_name = dict(routed_entries)
+    result = []
+    spliced = 0
+    for name, entry in entries:
+        if name in touched:
+            new = routed_by_name.get(name)
+            if new is None or not is_routed(new):
+                fail(f"touched net {name} was not routed")
+            if connections(new) != connections(entry):
+                fail(f"touched net {name} has other pins after routing")
+            entry = new
+            spliced += 1
+        result.append(entry)
+    if spliced != len(touched):
+        fail(f"{spliced} of {len(touched)} touched nets spliced")
+    nets = f"NETS {len(result)} ;\n" + "\n".join(result) + "\nEND NETS\n"
+    with open(out, "w") as stream:
+        stream.write(head + nets + tail)
+    print(f"def_hold: spliced the routing of {spliced} nets")
+
+
+def tcl_name(def_name):
+    """The database name of a DEF name: DEF escapes brackets and slashes."""
+    return re.sub(r"\\(.)", r"\1", def_name)
+
+
+def encode(routed, touched_path, out):
+    """A Tcl script that writes the routing of the listed nets into the
+    database of the session that sources it, statement by statement as the
+    DEF reader does, with the same vias."""
+    text = open(routed).read()
+    touched = set(open(touched_path).read().split())
+    _, entries, _ = split_def(text)
+    block_vias = set(def_vias(text))
+    lines = ["set eco_block [ord::get_db_block]", "set eco_tech [[ord::get_db] getTech]",
+             "set eco_encoder [odb::new_dbWireEncoder]", "set eco_paths 0"]
+    done = 0
+    for name, entry in entries:
+        if name not in touched:
+            continue
+        tokens = tokens_of(entry.rstrip(";"))
+        rule = None
+        for index, token in enumerate(tokens):
+            if token == "NONDEFAULTRULE":
+                rule = tokens[index + 1]
+        net = tcl_name(name)
+        lines.append(f"set eco_net [$eco_block findNet {{{net}}}]")
+        lines.append(f'if {{$eco_net eq "NULL"}} {{ utl::error FLW 990 "No net {net} for its routing" }}')
+        lines.append('if {[$eco_net getWire] ne "NULL"} { odb::dbWire_destroy [$eco_net getWire] }')
+        lines.append("odb::dbWireEncoder_begin $eco_encoder [odb::dbWire_create $eco_net]")
+        position = 0
+        while position < len(tokens) and tokens[position] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            position += 1
+        if position == len(tokens):
+            fail(f"{name}: not routed")
+        kind = tokens[position]
+        position += 1
+        layer = None
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "+":
+                if tokens[position + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    kind = tokens[position + 1]
+                    position += 2
+                    layer = None
+                    continue
+                break
+            if token == "NEW":
+                layer = None
+                position += 1
+                continue
+            if layer is None:
+                layer = token
+                position += 1
+                taper = False
+                if position < len(tokens) and tokens[position] == "TAPER":
+                    taper = True
+                    position += 1
+                if position < len(tokens) and tokens[position] in ("TAPERRULE", "STYLE"):
+                    fail(f"{name}: {tokens[position]} not read")
+                path = f"odb::dbWireEncoder_newPath $eco_encoder [$eco_tech findLayer {layer}] {kind}"
+                if rule and not taper:
+                    path += f" [[$eco_block findNonDefaultRule {rule}] getLayerRule [$eco_tech findLayer {layer}]]"
+                lines.append(path)
+                lines.append("incr eco_paths")
+                continue
+            if token == "(":
+                close = tokens.index(")", position)
+                values = tokens[position + 1:close]
+                lines.append(f"eco_add_point {{{' '.join(values)}}}")
+                position = close + 1
+                continue
+            if token == "RECT":
+                dx1, dy1, dx2, dy2 = tokens[position + 2:position + 6]
+                lines.append(f"odb::dbWireEncoder_addRect $eco_encoder {dx1} {dy1} {dx2} {dy2}")
+                position += 7
+                continue
+            if token in ("VIRTUAL", "MASK"):
+                fail(f"{name}: {token} not read")
+            if token in block_vias:
+                lines.append(f'if {{[$eco_block findVia {token}] eq "NULL"}} '
+                             f'{{ utl::error FLW 991 "Via {token} of the scratch route is not in the database" }}')
+                lines.append(f"odb::dbWireEncoder_addVia $eco_encoder [$eco_block findVia {token}]")
+            else:
+                lines.append(f"odb::dbWireEncoder_addTechVia $eco_encoder [$eco_tech findVia {token}]")
+            position += 1
+        lines.append("odb::dbWireEncoder_end $eco_encoder")
+        done += 1
+    if done != len(touched):
+        fail(f"{done} of {len(touched)} touched nets found in the routed copy")
+    prologue = [
+        "# Generated by eco/def_hold.py (encode) from the scratch route; sourced by eco/apply_patch.tcl.",
+        "set eco_last {0 0}",
+        "proc eco_add_point {values} {",
+        "    global eco_last eco_encoder",
+        "    set x [lindex $values 0]",
+        "    set y [lindex $values 1]",
+        "    if {$x eq \"*\"} { set x [lindex $eco_last 0] }",
+        "    if {$y eq \"*\"} { set y [lindex $eco_last 1] }",
+        "    set eco_last [list $x $y]",
+        "    if {[llength $values] == 3} { odb::dbWireEncoder_addPoint $eco_encoder $x $y [lindex $values 2] } else { odb::dbWireEncoder_addPoint $eco_encoder $x $y }",
+        "}",
+    ]
+    with open(out, "w") as stream:
+        stream.write("\n".join(prologue + lines) + "\n")
+    print(f"def_hold: encoded the routing of {done} nets")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) >= 5 and sys.argv[1] == "hold":
+        hold(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+    elif len(sys.argv) == 6 and sys.argv[1] == "splice":
+        splice(*sys.argv[2:])
+    elif len(sys.argv) == 5 and sys.argv[1] == "encode":
+        encode(*sys.argv[2:])
+    else:
+        print(__doc__)
+        sys.exit(2)
