@@ -2,7 +2,6 @@
 """Holds every wire but those of the changed nets, for a metal-only ECO route.
 
   def_hold.py hold   PATCHED.def TOUCHED.txt SCRATCH.def LEF...
-  def_hold.py splice PATCHED.def TOUCHED.txt ROUTED.def OUT.def
   def_hold.py encode ROUTED.def TOUCHED.txt OUT.tcl
 
 hold: writes a copy of the patched layout in which every routed signal net
@@ -10,9 +9,9 @@ that is not listed in TOUCHED.txt becomes a special net whose shapes are its
 wires, segment by segment and via by via, so that the router sees them as
 fixed metal and routes only the listed nets.
 
-splice: copies the routing of the listed nets from the routed copy into the
-patched layout and writes the result. Every other line of the patched layout
-is kept as it is, so every other net keeps its wires exactly.
+encode: writes the routing of the listed nets in the routed copy as a Tcl
+script that encodes it into the database of the session that sources it, so
+that the patched database keeps everything else as it was.
 
 Both modes fail on a DEF statement of the wiring that they do not read.
 """
@@ -35,9 +34,6 @@ def read_lefs(paths, dbu):
         with open(path) as stream:
             text = stream.read()
         scale = dbu
-        match = re.search(r"DATABASE\s+MICRONS\s+(\d+)", text)
-        if match and int(match.group(1)) != dbu and path == paths[0]:
-            pass
         for block in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
             name, body = block.group(1), block.group(2)
             kind = re.search(r"\bTYPE\s+(\w+)", body)
@@ -252,17 +248,17 @@ def hold(patched, touched_path, out, lefs):
     widths, vias = read_lefs(lefs, dbu)
     vias.update(def_vias(text))
     rules = nondefault_widths(text, widths)
-    touched = set(open(touched_path).read().split())
+    touched = read_touched(touched_path)
     head, entries, tail = split_def(text)
-    names = {name for name, _ in entries}
-    missing = touched - names
+    names = {plain(name) for name, _ in entries}
+    missing = set(touched) - names
     if missing:
         fail(f"touched nets not in the layout: {sorted(missing)[:5]}")
     kept = []
     special = []
     shapes = 0
     for name, entry in entries:
-        if name in touched or not is_routed(entry):
+        if plain(name) in touched or not is_routed(entry):
             kept.append(entry)
             continue
         rects, placed_vias = wire_shapes(name, entry, widths, rules, vias)
@@ -286,35 +282,15 @@ def hold(patched, touched_path, out, lefs):
           f"{len(touched)} of them touched")
 
 
-def splice(patched, touched_path, routed, out):
-    text = open(patched).read()
-    touched = set(open(touched_path).read().split())
-    head, entries, tail = split_def(text)
-    _, routed_entries, _ = split_def(open(routed).read())
-    routed_by_name = dict(routed_entries)
-    result = []
-    spliced = 0
-    for name, entry in entries:
-        if name in touched:
-            new = routed_by_name.get(name)
-            if new is None or not is_routed(new):
-                fail(f"touched net {name} was not routed")
-            if connections(new) != connections(entry):
-                fail(f"touched net {name} has other pins after routing")
-            entry = new
-            spliced += 1
-        result.append(entry)
-    if spliced != len(touched):
-        fail(f"{spliced} of {len(touched)} touched nets spliced")
-    nets = f"NETS {len(result)} ;\n" + "\n".join(result) + "\nEND NETS\n"
-    with open(out, "w") as stream:
-        stream.write(head + nets + tail)
-    print(f"def_hold: spliced the routing of {spliced} nets")
+def plain(name):
+    """A name without escapes, to match the database's names with the DEF's:
+    either may escape brackets and slashes."""
+    return name.replace("\\", "")
 
 
-def tcl_name(def_name):
-    """The database name of a DEF name: DEF escapes brackets and slashes."""
-    return re.sub(r"\\(.)", r"\1", def_name)
+def read_touched(path):
+    """The touched nets, by plain name, with their database names."""
+    return {plain(name): name for name in open(path).read().split()}
 
 
 def encode(routed, touched_path, out):
@@ -322,33 +298,38 @@ def encode(routed, touched_path, out):
     database of the session that sources it, statement by statement as the
     DEF reader does, with the same vias."""
     text = open(routed).read()
-    touched = set(open(touched_path).read().split())
+    touched = read_touched(touched_path)
     _, entries, _ = split_def(text)
     block_vias = set(def_vias(text))
     lines = ["set eco_block [ord::get_db_block]", "set eco_tech [[ord::get_db] getTech]",
              "set eco_encoder [odb::new_dbWireEncoder]", "set eco_paths 0"]
     done = 0
     for name, entry in entries:
-        if name not in touched:
+        if plain(name) not in touched:
             continue
         tokens = tokens_of(entry.rstrip(";"))
         rule = None
         for index, token in enumerate(tokens):
             if token == "NONDEFAULTRULE":
                 rule = tokens[index + 1]
-        net = tcl_name(name)
+        net = touched[plain(name)]
         lines.append(f"set eco_net [$eco_block findNet {{{net}}}]")
         lines.append(f'if {{$eco_net eq "NULL"}} {{ utl::error FLW 990 "No net {net} for its routing" }}')
         lines.append('if {[$eco_net getWire] ne "NULL"} { odb::dbWire_destroy [$eco_net getWire] }')
-        lines.append("odb::dbWireEncoder_begin $eco_encoder [odb::dbWire_create $eco_net]")
         position = 0
         while position < len(tokens) and tokens[position] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
             position += 1
         if position == len(tokens):
+            # A net left with one pin by the change has no wire.
+            if connections(entry).count("(") < 2:
+                lines.append(f"# {net}: one pin, no wire")
+                done += 1
+                continue
             fail(f"{name}: not routed")
         kind = tokens[position]
         position += 1
         layer = None
+        lines.append("odb::dbWireEncoder_begin $eco_encoder [odb::dbWire_create $eco_net]")
         while position < len(tokens):
             token = tokens[position]
             if token == "+":
@@ -422,8 +403,6 @@ def encode(routed, touched_path, out):
 if __name__ == "__main__":
     if len(sys.argv) >= 5 and sys.argv[1] == "hold":
         hold(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
-    elif len(sys.argv) == 6 and sys.argv[1] == "splice":
-        splice(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "encode":
         encode(*sys.argv[2:])
     else:

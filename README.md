@@ -238,8 +238,9 @@ on the synthesised and the routed netlist from random and all-ones starts,
 and passed in runs/013.
 
 The project's own checks (`make own-checks`, and `make check-scan`) cover the
-SLVT share and hold-buffer area, the register-file read ports' slack with
-extracted parasitics, a four-state Icarus simulation after resets of minimum
+SLVT share and hold-buffer area, each register-file read port's worst path
+through its read data from any startpoint (its address flops, the entry
+flops and the write-to-read bypass) with extracted parasitics, a four-state Icarus simulation after resets of minimum
 length, a scan shift simulation through every chain, and a walk of the eight
 chains in the database. Each was seen to fail on a broken input.
 
