@@ -1,7 +1,8 @@
 # The route of a metal-only change, in a scratch session of its own. It reads
 # the held copy that eco/def_hold.py wrote, in which every net but the changed
 # ones is special, fixed metal, routes the changed nets around it and writes
-# the routed copy. The flow's environment gives the LEFs and routing layers.
+# the routed copy, and the router's markers; the caller judges them. The flow's
+# environment gives the LEFs and routing layers.
 #   SCRATCH_DEF  held copy    ROUTED_DEF  output    SCRATCH_REPORTS  folder
 #   SCRATCH_THREADS  threads
 foreach name {SCRATCH_DEF ROUTED_DEF SCRATCH_REPORTS TECH_LEF SC_LEF MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
@@ -30,7 +31,7 @@ puts "ECO_ROUTE nets_to_route=$open_nets"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -verbose
-detailed_route -output_drc $::env(SCRATCH_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(SCRATCH_REPORTS)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
 set violations 0
 if {[file exists $::env(SCRATCH_REPORTS)/eco_route_drc.rpt]} {
     set stream [open $::env(SCRATCH_REPORTS)/eco_route_drc.rpt]
@@ -39,4 +40,3 @@ if {[file exists $::env(SCRATCH_REPORTS)/eco_route_drc.rpt]} {
 }
 puts "ECO_ROUTE violations=$violations"
 write_def $::env(ROUTED_DEF)
-if {$violations} { exit 1 }
