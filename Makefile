@@ -78,7 +78,13 @@ ECO_SWAPS ?= flow/base_swaps.txt
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_swap.tcl $(wildcard $(ECO_SWAPS))
+# Nets that the routed base routes again on metal alone, each with its reason
+# (flow/reroute.tcl), after the swaps.
+REROUTE_LIST ?= flow/base_reroute.txt
+REROUTE_SCRIPTS = flow/reroute.tcl eco/scratch_route.tcl eco/route_scratch.tcl eco/def_hold.py
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_swap.tcl $(wildcard $(ECO_SWAPS)) \
+		$(wildcard $(REROUTE_LIST)) $(REROUTE_SCRIPTS)
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/cardinal_rrt/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/cardinal_rrt/$(ECO_VARIANT)
 	if [ $(ECO_MODE) = swap ] && [ -f $(ECO_SWAPS) ]; then \
 		mkdir -p $(ECO_RESULTS) && sed '/^#/d' $(ECO_SWAPS) > $(ECO_RESULTS)/swaps.txt; \
@@ -90,6 +96,12 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_swap.tc
 		DATABASE=$(RESULTS)/6_1_fill.odb SWAPS=$(ECO_RESULTS)/swaps.txt OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 			openroad -no_init -no_splash -exit -threads 1 flow/eco_swap.tcl && \
 		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	fi
+	if [ -s $(REROUTE_LIST) ]; then \
+		mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_swapped.odb && \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DATABASE=$(ECO_RESULTS)/6_1_fill_swapped.odb OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+			REROUTE_LIST=$(abspath $(REROUTE_LIST)) run RUN_SCRIPT=$(CURDIR)/flow/reroute.tcl RUN_LOG_NAME_STEM=reroute && \
+		rm $(ECO_RESULTS)/6_1_fill_swapped.odb; \
 	fi
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/spare_cells.csv $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory orfs-do-6_report orfs-do-gds FLOW_VARIANT=$(ECO_VARIANT)
