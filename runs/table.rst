@@ -322,3 +322,30 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      - 0 judged markers; 1 routing marker (M2 corner spacing)
      - 13,376
+   * - 018 release 1.3 second build, clean checkout, variant eco (203 committed swaps): SIGNOFF FAIL, routing only (the M2 marker of runs/017)
+     - 3aaeecc
+     - sign-off
+     - +14.3 (-16.8 before the ECO)
+     - 0
+     - +10.2
+     - 0
+     - 0 judged markers; 1 routing marker (M2 corner spacing)
+     - 13,376
+   * - 018 same base stages, ECO stage with the reroute of ``net11068``, whole sign-off: SIGNOFF PASS, 28 passed
+     - 290d0cf
+     - sign-off
+     - +14.3
+     - 0
+     - +11.3
+     - 0
+     - 0 judged markers; 0 routing markers
+     - 13,376
+   * - 018 release 1.4's change on the base of 018 (variant irq), sign-off: FAIL, routing and equivalence
+     - eb0aac4
+     - sign-off
+     - +13.0
+     - 0
+     - +11.3
+     - 0
+     - 7 routing markers (corner spacing, M2 and M3)
+     - 13,376

@@ -34,18 +34,35 @@ no sign-off check holds, and the skew is listed in `signoff/pending`.
 
 **Release 1.3 (spare cells) is open.** Its base adds 78 groups of spare
 cells (1,248 cells, 1.05% of cell area) for metal-only changes, with at
-least 10 ps of setup and hold at every corner. Its first clean-checkout build
-(runs/017, commit `6718361`) routed with every slack at least +10 ps after
-the ECO (setup +14.3 ps at SS, hold +10.2 ps at FF), but its sign-off stopped
-because each spare tie net was named like its tie cell, which the written
-netlist cannot hold. On a copy of that layout with the tie nets renamed,
-sign-off passed 28 checks and failed one routing marker (a corner spacing on
-M2 that the router did not report), and the own checks passed. The naming is
-fixed from commit `33592cb`; the release build is to be run again from a
-clean checkout. Release 1.4, the interrupt enables as a metal-only change on
-those spares, is written (`eco/`) and its patched sources pass the bench,
-coverage and mutants through `signoff/cardinal_rrt_irq.toml`; it has not
-been signed off. Release 1.2 below remains the signed-off release.
+least 10 ps of setup and hold at every corner. A clean checkout of commit
+`3aaeecc` (runs/018) rebuilt the base layers of the first build (runs/017)
+exactly, as the digest check shows, with every slack at least +10 ps after
+the ECO (setup +14.3 ps at SS, hold +10.2 ps at FF). Its sign-off gave
+SIGNOFF FAIL: 27 checks passed and routing failed on one marker, the same
+M2 corner spacing on the scan-enable net `net11068` as in runs/017, which the
+detailed router does not report; the own checks passed. From commit
+`290d0cf` the ECO stage routes that net again on metal alone with every
+other wire held (`flow/base_reroute.txt`), and sign-off's routing group
+passed on the result. A clean clone of `290d0cf`, given copies of the
+base stages of runs/018 (whose inputs that commit does not change), ran the
+ECO stage with the reroute and the whole sign-off: **SIGNOFF PASS, 28
+checks passed**, setup +14.3 ps at SS and hold +11.3 ps at FF, and the own
+checks passed 10 of 10 (runs/018). Release 1.3 is named only on a
+clean-checkout build of a commit with the reroute stage, with its release
+run, views and view checks, which have not been run.
+
+**Release 1.4 (interrupt enables on metal) is open.** `make signoff` now
+applies the change whenever `eco/interrupt_enables.patch` is in the tree.
+On the base of runs/018 (without the reroute) the change took 19 gates and
+3 flops from spare cells and routed 48 nets with every other wire held;
+its sign-off (`signoff/cardinal_rrt_irq.toml`) gave SIGNOFF FAIL with 25
+checks passed, frozen (no cell added, removed or moved), slack (setup
++13.0 ps at SS, hold +11.3 ps at FF), bench and gatesim among them. It
+failed routing and drc (six new M2 and M3 corner-spacing markers on the nets
+it routed, one of them also a deck marker, and the base's one), equivalence
+and the RTL check (the name `u_regs/done_irq` denotes the DONE flag in the
+layout and the new output register in the patched RTL), and the record,
+which has no rows for this configuration yet (runs/018). Release 1.2 below remains the signed-off release.
 
 **RTL freeze.** The RTL was frozen at commit `bf4b654`. Commit `2545bde`
 changes it for two reasons, given in its message: the lane count, from the
@@ -62,8 +79,10 @@ check fails on any pin that differs from the committed map in edge,
 position, layer or shape. The map is that of release 1.1.
 
 The figures come from the recording run of runs/016 on commit `2545bde`,
-release 1.2. Later commits add the spare cells of release 1.3 and the change
-of release 1.4, whose figures are in runs/017 until 1.3 signs off.
+release 1.2, except the register-file read-port row, which comes from the
+check as it now is, run on the release 1.3 base of runs/018 (same RTL).
+Later commits add the spare cells of release 1.3 and the change of release
+1.4, whose figures are in runs/017 and runs/018 until 1.3 signs off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -81,7 +100,7 @@ of release 1.4, whose figures are in runs/017 until 1.3 signs off.
 | SRAM clock lead (specification, Clock tree) | 50 to 80 ps at SS, 40 to 60 at TT, 30 to 50 ps at FF | five of seven in range at every corner; goal hash and goal node 1 94.9 / 69.9 / 56.3 ps, **missed**; sign-off hold at the macros' inputs clean | runs/016 | 2545bde |
 | size | the plan's 100,000 cells | 101,304 after synthesis; 101,318 routed (taps and fill left out); 92,916 as sign-off counts them (buffers and ties aside) | runs/016 | 2545bde |
 | utilization on the fixed outline | the plan's 52% at the start | 51.75% after synthesis, 52.71% routed (macros included) | runs/016 | 2545bde |
-| register-file read ports | zero or positive slack | +15.0 ps at worst (port 3), extracted | own check, runs/016 | 2545bde |
+| register-file read ports | each port's worst path to its consumers at zero or positive slack | +27.1 ps at worst (port 4, a write-to-read bypass path from the sequencer), extracted; from the address flops alone +42.6 ps (port 3), from the entry flops +161.7 ps | own check, runs/018 (signed-off base with the reroute) | 290d0cf |
 | SLVT share | at most 35% of cells | 0.16% of cells (0.13% of area) | own check, runs/016 | 2545bde |
 | hold-buffer area | under 8% of cell area | 0.76% (1,375 hold buffers, 100.2 um2) | own check, runs/016 | 2545bde |
 | scan | eight chains, every flop but the synchronizers | 10,883 flops on 8 chains, walked in the database and shifted in simulation | own checks, runs/016 | 2545bde |
@@ -187,12 +206,13 @@ and installs the plain Debian packages it calls.
 | `make clock-tree-report` | where each register's clock arrives (tiles, leaves, levels) and a picture of the tree, `build/clock_tree_SS.png` |
 | `make pin-map` | writes `flow/pin_map.csv` from the placed floorplan; the committed map is frozen, and `make check-floorplan` fails on any pin that differs |
 | `make proof-check-done` | the k-induction proof that the default mutant draw's survivor changes no output |
-| `make eco` | the threshold-swap repair of setup and hold on the routed database, streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
+| `make eco` | the threshold-swap repair of setup and hold on the routed database, then the nets of `flow/base_reroute.txt` routed again on metal alone with every other wire held, streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
+| `make check-regfile-ports`, `check-regfile-ports-spoiled` | each register-file read port's worst path through its read data from any startpoint, with the address, entry and bypass figures; the spoiled run must fail |
 | `make signoff SIGNOFF_VARIANT=eco NUM_CORES=8` | every missing stage, the ECO, the whole sign-off and the project's own checks; then, since `eco/interrupt_enables.patch` is in the tree, release 1.4's change on that base (`make signoff-irq`) and its own sign-off; the last lines say which of the two passed. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew |
 | `make signoff-base SIGNOFF_VARIANT=eco NUM_CORES=8` | the same without the change: the release 1.3 base alone (`SIGNOFF_CHANGE=` does the same) |
 | `make check-spares`, `check-spares-spoiled` | every spare group against the list that placed it; the spoiled runs must fail |
 | `make check-base-digest` | the base's instances (master, place, orientation, fill included) against `runs/base_digest.txt`; `make eco-swaps` writes the ECO's swap list to `flow/base_swaps.txt`, which a rebuild applies |
-| `make eco-synth`, `eco-patch`, `eco-irq` | release 1.4: the patched copy and its synthesis, the netlist difference mapped onto the spare kinds, and the metal-only change on the signed-off base as the variant `irq` |
+| `make eco-synth`, `eco-patch`, `eco-irq` | release 1.4: the patched copy and its synthesis, the netlist difference mapped onto the spare kinds, and the metal-only change on the signed-off base as the variant `irq`, routed in a scratch session with every other wire held (`eco/scratch_route.tcl`) |
 | `make views SIGNOFF_VARIANT=eco` | the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make views-check SIGNOFF_VARIANT=eco` | the abstract against the GDS and each timing model against the block's own port timing |
 | `make views-check-spoiled SIGNOFF_VARIANT=eco` | both checks on spoiled copies of the views, each of which must fail |
@@ -246,6 +266,21 @@ chains in the database. Each was seen to fail on a broken input.
 
 ## Open work
 
+* Release 1.3: a clean-checkout build of a commit with the reroute stage,
+  its sign-off, release run, views and view checks. The reroute mends the
+  one routing marker of runs/017 and runs/018 (`net11068`); the detailed
+  router does not report such corner-spacing markers, so another build may
+  meet others.
+* Release 1.4: its sign-off failed routing and equivalence (runs/018). The
+  scratch route needs to keep clear of sign-off's corner-spacing rule on
+  M2 and M3 (six markers on the 48 nets it routed), and the patched RTL
+  needs register names that match the layout's (the base's flop
+  `u_regs/done_irq` stays the DONE flag, while the patched RTL gives that
+  name to the new output register).
+* The read-port check reports the bypass column through the 23 of 69
+  write-port nets that keep their RTL names; the figure that it judges has
+  no startpoint list. Release 1.2's layout (runs/016) was not rebuilt, so
+  the check as it now is has not been run on it.
 * Clock tree (specification, Clock tree): clk_core skew on the routed block
   of release 1.2 47.2 ps at SS, 40.3 at TT and 36.4 at FF against 30 ps,
   after four attempts (runs/012, runs/015, runs/016). The fourth attempt
