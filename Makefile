@@ -455,8 +455,9 @@ check-regfile-ports:
 	REGFILE_SPOIL=$(REGFILE_SPOIL) $(ORFS) DATABASE=$(abspath $(CHECKED)) run RUN_SCRIPT=$(CURDIR)/scripts/check_regfile_ports.tcl \
 		RUN_LOG_NAME_STEM=check_regfile_ports$(if $(REGFILE_SPOIL),_spoiled)
 
-# The check must fail when the register that launches the worst bypass path
-# is 400 ps slower, which a check of the address flops alone does not see.
+# The check must fail when 300 fF more load is put on the register that
+# launches the worst bypass path, which a check of the address flops alone
+# does not see.
 check-regfile-ports-spoiled:
 	mkdir -p $(WORK_HOME)
 	! $(MAKE) --no-print-directory check-regfile-ports REGFILE_SPOIL=bypass > $(WORK_HOME)/regfile_spoiled.log 2>&1

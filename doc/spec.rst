@@ -432,10 +432,11 @@ the pairs come from the status counter. The target, 1,088 cycles, is met at
 the lane count that is built, one lane, where it leaves 64 cycles of overhead
 for each full check. Two and four lanes miss 1088 / L: two lanes measured 552
 against 544 (runs/013), and four lanes, with 16 spheres, 64 obstacles, tasks
-back to back and ``path_ready`` held high, 292 to 295 (1,169 to 1,180 times L)
-on a sustained arm workload of 14 queries and 283 (1,131 to 1,134 times L) on
-a workload in which no sphere hits, against 272; the four-lane figures come
-from bench runs at ``COLLISION_LANES`` = 4 that no run record here holds.
+back to back and ``path_ready`` held high, at most 305 (1,220 times L) on a
+sustained arm workload of 14 queries and at most 286 (1,144 times L) on a
+workload of 8 queries in which no sphere hits, against 272. These bounds lie
+above the highest of 256 random workloads of each kind (301.1 and 284.7) in
+bench runs at ``COLLISION_LANES`` = 4 that no run record here holds.
 
 This implementation overlaps the kinematics of each pass with the previous
 pass, and overlaps the following across validations:
