@@ -1,6 +1,8 @@
 # SETTINGS
 comma = ,
-NUM_CORES ?= 4
+# Placement and detailed routing repeat exactly at a fixed thread count; the
+# record (runs/signoff.csv) and the base digest come from builds at 8.
+NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -81,7 +83,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # Nets that the routed base routes again on metal alone, each with its reason
 # (flow/reroute.tcl), after the swaps.
 REROUTE_LIST ?= flow/base_reroute.txt
-REROUTE_SCRIPTS = flow/reroute.tcl eco/scratch_route.tcl eco/route_scratch.tcl eco/def_hold.py
+REROUTE_SCRIPTS = flow/reroute.tcl eco/scratch_route.tcl eco/route_scratch.tcl eco/check_scratch.tcl eco/def_hold.py
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_swap.tcl $(wildcard $(ECO_SWAPS)) \
 		$(wildcard $(REROUTE_LIST)) $(REROUTE_SCRIPTS)
@@ -332,9 +334,10 @@ ci-place: global-place
 # each a make target in OWN_CHECKS that reads the final database as PLACED.
 OWN_CHECKS ?= check-scan own-checks
 
-# The variant that is signed off: 'base' straight from the flow, or 'eco' after
-# the repair on the routed database.
-SIGNOFF_VARIANT ?= base
+# The variant that is signed off: 'eco', the routed base after its threshold
+# swaps and reroute (make eco), is the delivered block; 'base' is the flow's
+# own result before them, which misses setup at SS.
+SIGNOFF_VARIANT ?= eco
 
 # Sign-off compares the run's main figures with runs/signoff.csv. After a
 # change that moves them, SIGNOFF_ARGS=--record writes the file anew, and the

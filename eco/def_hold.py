@@ -3,6 +3,7 @@
 
   def_hold.py hold   PATCHED.def TOUCHED.txt SCRATCH.def LEF...
   def_hold.py encode ROUTED.def TOUCHED.txt OUT.tcl
+  def_hold.py extend ROUTED.def MARKERS.txt OUT.def LEF...
 
 hold: writes a copy of the patched layout in which every routed signal net
 that is not listed in TOUCHED.txt becomes a special net whose shapes are its
@@ -13,7 +14,15 @@ encode: writes the routing of the listed nets in the routed copy as a Tcl
 script that encodes it into the database of the session that sources it, so
 that the patched database keeps everything else as it was.
 
-Both modes fail on a DEF statement of the wiring that they do not read.
+extend: for each corner-spacing marker of MARKERS.txt (one a line: layer,
+box in DEF units, and the touched net to mend), lengthens that net's shape
+whose line end lies at the marker along the layer's direction, so that it
+runs on past the other shape's corner by the corner spacing, and the two
+shapes face each other edge to edge, at the layer's ordinary spacing. The
+lengthening is a patch rectangle in the net's routing. A marker whose shape
+is not found is named and left.
+
+The modes fail on a DEF statement of the wiring that they do not read.
 """
 import re
 import sys
@@ -400,11 +409,148 @@ def encode(routed, touched_path, out):
     print(f"def_hold: encoded the routing of {done} nets")
 
 
+# LINE-END EXTENSION
+def lef_geometry(paths, dbu):
+    """Preferred direction of each routing layer, and the metal rectangles
+    of each fixed via, in DEF units about its origin."""
+    directions = {}
+    vias = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for block in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            if re.search(r"\bTYPE\s+ROUTING", block.group(2)):
+                direction = re.search(r"\bDIRECTION\s+(\w+)", block.group(2))
+                if direction:
+                    directions[block.group(1)] = direction.group(1)
+        for block in re.finditer(r"^\s*VIA\s+(\S+)(?:\s+DEFAULT)?\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M | re.I):
+            rects = []
+            layer = None
+            for line in block.group(2).splitlines():
+                named = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+                if named:
+                    layer = named.group(1)
+                    continue
+                rect = re.match(r"\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;", line)
+                if rect and layer:
+                    rects.append((layer, *(round(float(value) * dbu) for value in rect.groups())))
+            vias[block.group(1)] = rects
+    return directions, vias
+
+
+def def_via_rects(text):
+    """The metal rectangles of the DEF's own vias that are given as
+    rectangles; vias given by a rule are left out."""
+    vias = {}
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.S | re.M)
+    if not section:
+        return vias
+    for entry in re.split(r";\s*\n", section.group(1)):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match or "VIARULE" in match.group(2):
+            continue
+        vias[match.group(1)] = [(layer, int(a), int(b), int(c), int(d)) for layer, a, b, c, d in re.findall(
+            r"\+\s*RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(2))]
+    return vias
+
+
+def net_rects(name, entry, widths, rules, via_layers, via_rects):
+    """Every metal rectangle of a routed net: wires, patches and vias."""
+    rects, placed_vias = wire_shapes(name, entry, widths, rules, via_layers)
+    for _, via, x, y in placed_vias:
+        if via not in via_rects:
+            return None
+        rects.extend((layer, x + a, y + b, x + c, y + d) for layer, a, b, c, d in via_rects[via])
+    return rects
+
+
+def extend(routed, markers_path, out, lefs):
+    text = open(routed).read()
+    dbu = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    widths, via_layers = read_lefs(lefs, dbu)
+    via_layers.update(def_vias(text))
+    rules = nondefault_widths(text, widths)
+    directions, via_rects = lef_geometry(lefs, dbu)
+    via_rects.update(def_via_rects(text))
+    head, entries, tail = split_def(text)
+    index = {plain(name): number for number, (name, _) in enumerate(entries)}
+    # The corner spacing of M2 and M3 (LEF58_CORNERSPACING, 0.02 um).
+    spacing = round(0.02 * dbu)
+    patches = {}
+    mended = 0
+    for line in open(markers_path).read().splitlines():
+        if not line.strip():
+            continue
+        layer, x0, y0, x1, y1, net = line.split()
+        x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
+        if plain(net) not in index:
+            fail(f"marker net {net} is not in {routed}")
+        name, entry = entries[index[plain(net)]]
+        last = max(entry.rfind(f"+ {kind}") for kind in ("ROUTED", "FIXED", "COVER", "NOSHIELD"))
+        if re.search(r"\+\s*(?!ROUTED|FIXED|COVER|NOSHIELD)[A-Z]", entry[last + 1:]):
+            print(f"def_hold: left the marker of {net} on {layer}: options follow its routing")
+            continue
+        rects = net_rects(name, entry, widths, rules, via_layers, via_rects)
+        if rects is None:
+            print(f"def_hold: left the marker of {net} on {layer} at ({x0} {y0}) ({x1} {y1}): a via of the net is given by a rule")
+            continue
+        # Along the layer's direction (a) and across it (c).
+        vertical = directions.get(layer) == "VERTICAL"
+        def axes(box):
+            left, bottom, right, top = box
+            return (bottom, top, left, right) if vertical else (left, right, bottom, top)
+        a0, a1, c0, c1 = axes((x0, y0, x1, y1))
+        best = None
+        for rect in rects:
+            if rect[0] != layer:
+                continue
+            r_a0, r_a1, r_c0, r_c1 = axes(rect[1:])
+            # The shape borders the marker's gap across the direction...
+            if abs(r_c0 - c1) > 1 and abs(r_c1 - c0) > 1:
+                continue
+            # ...and one of its ends lies at the marker.
+            # The patch overlaps the shape by half its width, since a patch
+            # that only abuts it still leaves the corner to the checker.
+            overlap = (r_c1 - r_c0) // 2
+            if a0 - 1 <= r_a0 <= a1 + 1 and r_a1 > a1:
+                # It runs on from the marker: lengthen it back past the other corner.
+                patch = (min(a0, r_a0) - spacing, min(r_a1, r_a0 + overlap), r_c0, r_c1)
+            elif a0 - 1 <= r_a1 <= a1 + 1 and r_a0 < a0:
+                patch = (max(r_a0, r_a1 - overlap), max(a1, r_a1) + spacing, r_c0, r_c1)
+            else:
+                continue
+            if best is None or patch[1] - patch[0] > best[1] - best[0]:
+                best = patch
+        if best is None:
+            print(f"def_hold: left the marker of {net} on {layer} at ({x0} {y0}) ({x1} {y1}): no line end of the net lies there")
+            continue
+        p_a0, p_a1, p_c0, p_c1 = best
+        box = (p_c0, p_a0, p_c1, p_a1) if vertical else (p_a0, p_c0, p_a1, p_c1)
+        patches.setdefault(index[plain(net)], []).append((layer, box))
+        mended += 1
+        print(f"def_hold: {net} lengthened on {layer} by ({box[0]} {box[1]}) ({box[2]} {box[3]})")
+    for number, boxes in patches.items():
+        name, entry = entries[number]
+        body = entry.rstrip().rstrip(";").rstrip()
+        if not is_routed(entry):
+            fail(f"{name}: not routed")
+        for layer, (left, bottom, right, top) in boxes:
+            x, y = (left + right) // 2, (bottom + top) // 2
+            body += f"\n      NEW {layer} ( {x} {y} ) RECT ( {left - x} {bottom - y} {right - x} {top - y} )"
+        entries[number] = (name, body + " ;")
+    nets = f"NETS {len(entries)} ;\n" + "\n".join(entry for _, entry in entries) + "\nEND NETS\n"
+    with open(out, "w") as stream:
+        stream.write(head + nets + tail)
+    print(f"def_hold: lengthened {mended} line ends on {len(patches)} nets")
+
+
 if __name__ == "__main__":
     if len(sys.argv) >= 5 and sys.argv[1] == "hold":
         hold(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
     elif len(sys.argv) == 5 and sys.argv[1] == "encode":
         encode(*sys.argv[2:])
+    elif len(sys.argv) >= 6 and sys.argv[1] == "extend":
+        extend(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
     else:
         print(__doc__)
         sys.exit(2)

@@ -208,14 +208,14 @@ and installs the plain Debian packages it calls.
 | `make proof-check-done` | the k-induction proof that the default mutant draw's survivor changes no output |
 | `make eco` | the threshold-swap repair of setup and hold on the routed database, then the nets of `flow/base_reroute.txt` routed again on metal alone with every other wire held, streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
 | `make check-regfile-ports`, `check-regfile-ports-spoiled` | each register-file read port's worst path through its read data from any startpoint, with the address, entry and bypass figures; the spoiled run must fail |
-| `make signoff SIGNOFF_VARIANT=eco NUM_CORES=8` | every missing stage, the ECO, the whole sign-off and the project's own checks; then, since `eco/interrupt_enables.patch` is in the tree, release 1.4's change on that base (`make signoff-irq`) and its own sign-off; the last lines say which of the two passed. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew |
-| `make signoff-base SIGNOFF_VARIANT=eco NUM_CORES=8` | the same without the change: the release 1.3 base alone (`SIGNOFF_CHANGE=` does the same) |
+| `make signoff` | every missing stage, the ECO, the whole sign-off of the delivered variant `eco` and the project's own checks, on 8 threads; then, since `eco/interrupt_enables.patch` is in the tree, release 1.4's change on that base (`make signoff-irq`) and its own sign-off; the last lines say which of the two passed. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew. `SIGNOFF_VARIANT=base` signs off the flow's result before the ECO instead, which misses setup at SS (-16.8 ps, runs/018) and holds the M2 marker that the reroute mends, so it fails |
+| `make signoff-base` | the same without the change: the release 1.3 base alone (`SIGNOFF_CHANGE=` does the same) |
 | `make check-spares`, `check-spares-spoiled` | every spare group against the list that placed it; the spoiled runs must fail |
 | `make check-base-digest` | the base's instances (master, place, orientation, fill included) against `runs/base_digest.txt`; `make eco-swaps` writes the ECO's swap list to `flow/base_swaps.txt`, which a rebuild applies |
 | `make eco-synth`, `eco-patch`, `eco-irq` | release 1.4: the patched copy and its synthesis, the netlist difference mapped onto the spare kinds, and the metal-only change on the signed-off base as the variant `irq`, routed in a scratch session with every other wire held (`eco/scratch_route.tcl`) |
-| `make views SIGNOFF_VARIANT=eco` | the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF, SDC) in `build/views/` |
-| `make views-check SIGNOFF_VARIANT=eco` | the abstract against the GDS and each timing model against the block's own port timing |
-| `make views-check-spoiled SIGNOFF_VARIANT=eco` | both checks on spoiled copies of the views, each of which must fail |
+| `make views` | the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF, SDC) in `build/views/` |
+| `make views-check` | the abstract against the GDS and each timing model against the block's own port timing |
+| `make views-check-spoiled` | both checks on spoiled copies of the views, each of which must fail |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 A clean build to sign-off takes about four hours on eight threads, two and
