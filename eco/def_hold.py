@@ -19,8 +19,9 @@ box in DEF units, and the touched net to mend), lengthens that net's shape
 whose line end lies at the marker along the layer's direction, so that it
 runs on past the other shape's corner by the corner spacing, and the two
 shapes face each other edge to edge, at the layer's ordinary spacing. The
-lengthening is a patch rectangle in the net's routing. A marker whose shape
-is not found is named and left.
+lengthening is a patch rectangle in the net's routing that overlaps the
+shape by half its width. A marker whose shape is not found is named and
+left.
 
 The modes fail on a DEF statement of the wiring that they do not read.
 """

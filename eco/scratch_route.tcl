@@ -8,13 +8,15 @@
 # every other wire stay as they were.
 #
 # The router does not report every corner spacing that a fresh check of its
-# wires finds. So the result is checked afresh in this session by the
-# router's rule checker over the touched nets' region (scratch_check). Routed
-# again, the same nets come back with the same corners, so a corner spacing
-# is mended by lengthening the touched net's line end past the other shape's
-# corner (eco/def_hold.py extend); for any other marker, every net that it
-# names beside a touched one, held nets included, loses its wire and is
-# routed again with the touched nets. At most three rounds.
+# wires finds. So the result is checked afresh by the router's rule checker
+# over the touched nets' region, in a session of its own (scratch_check,
+# eco/check_scratch.tcl), since a checker that has run once in a session
+# keeps the layout that it first read. A corner spacing on a touched net is
+# mended by lengthening its line end past the other shape's corner
+# (eco/def_hold.py extend), which leaves every other wire as it is; for any
+# other marker, every net that it names beside a touched one, held nets
+# included, loses its wire and is routed again with the touched nets. At
+# most three rounds; what is left is named, and sign-off judges it.
 
 proc find_net_by_marker {name} {
     set block [ord::get_db_block]

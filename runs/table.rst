@@ -349,3 +349,21 @@ for setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0
      - 7 routing markers (corner spacing, M2 and M3)
      - 13,376
+   * - 019 base stages of a clean clone of a9aae04 (as 018), ECO stage with the fresh rule check, whole sign-off of the default variant eco: SIGNOFF PASS, 29 passed, record compared
+     - f74ccb7
+     - sign-off
+     - +14.3
+     - 0
+     - +11.3
+     - 0
+     - 0 judged markers; 0 routing markers
+     - 13,376
+   * - 019 release 1.4's change on that base (variant irq), six corner spacings lengthened: FAIL, equivalence and rtl (name clash), listed
+     - f74ccb7
+     - sign-off
+     - +13.0
+     - 0
+     - +10.5
+     - 0
+     - 0 judged markers; 0 routing markers
+     - 13,376

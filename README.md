@@ -34,35 +34,33 @@ no sign-off check holds, and the skew is listed in `signoff/pending`.
 
 **Release 1.3 (spare cells) is open.** Its base adds 78 groups of spare
 cells (1,248 cells, 1.05% of cell area) for metal-only changes, with at
-least 10 ps of setup and hold at every corner. A clean checkout of commit
-`3aaeecc` (runs/018) rebuilt the base layers of the first build (runs/017)
-exactly, as the digest check shows, with every slack at least +10 ps after
-the ECO (setup +14.3 ps at SS, hold +10.2 ps at FF). Its sign-off gave
-SIGNOFF FAIL: 27 checks passed and routing failed on one marker, the same
-M2 corner spacing on the scan-enable net `net11068` as in runs/017, which the
-detailed router does not report; the own checks passed. From commit
-`290d0cf` the ECO stage routes that net again on metal alone with every
-other wire held (`flow/base_reroute.txt`), and sign-off's routing group
-passed on the result. A clean clone of `290d0cf`, given copies of the
-base stages of runs/018 (whose inputs that commit does not change), ran the
-ECO stage with the reroute and the whole sign-off: **SIGNOFF PASS, 28
-checks passed**, setup +14.3 ps at SS and hold +11.3 ps at FF, and the own
-checks passed 10 of 10 (runs/018). Release 1.3 is named only on a
-clean-checkout build of a commit with the reroute stage, with its release
-run, views and view checks, which have not been run.
+least 10 ps of setup and hold at every corner. `make signoff` signs off the
+variant `eco`: the routed base after the 203 committed threshold swaps and
+the reroute of the scan-enable net `net11068`, whose M2 corner spacing the
+detailed router does not report (`flow/base_reroute.txt`). The flow's
+result before that stage (`SIGNOFF_VARIANT=base`) misses setup at SS by
+16.8 ps and keeps that marker, so it fails. The base stages of a clean
+clone of `a9aae04` repeated runs/018 exactly (702,289 um of wire, the same
+digests), and on copies of them a checkout of `f74ccb7` ran `make
+signoff-base`: **SIGNOFF PASS, 29 checks passed**, the record compared and
+passed, setup +14.3 ps at SS and hold +11.3 ps at FF, and the own checks
+passed (runs/019). Release 1.3 is named only on a clean-checkout build of
+one commit, with its release run, views and view checks, which have not
+been run.
 
-**Release 1.4 (interrupt enables on metal) is open.** `make signoff` now
+**Release 1.4 (interrupt enables on metal) is open.** `make signoff`
 applies the change whenever `eco/interrupt_enables.patch` is in the tree.
-On the base of runs/018 (without the reroute) the change took 19 gates and
-3 flops from spare cells and routed 48 nets with every other wire held;
-its sign-off (`signoff/cardinal_rrt_irq.toml`) gave SIGNOFF FAIL with 25
-checks passed, frozen (no cell added, removed or moved), slack (setup
-+13.0 ps at SS, hold +11.3 ps at FF), bench and gatesim among them. It
-failed routing and drc (six new M2 and M3 corner-spacing markers on the nets
-it routed, one of them also a deck marker, and the base's one), equivalence
-and the RTL check (the name `u_regs/done_irq` denotes the DONE flag in the
-layout and the new output register in the patched RTL), and the record,
-which has no rows for this configuration yet (runs/018). Release 1.2 below remains the signed-off release.
+On the base of runs/019 the change took 19 gates and 3 flops from spare
+cells and routed 48 nets with every other wire held; the stage then checks
+the result afresh with the router's rule checker and lengthens each line end
+that breaks the corner spacing, which the router does not report (six on
+this build, all that sign-off found on the same change in runs/018). Its
+sign-off (`signoff/cardinal_rrt_irq.toml`) passed routing and drc, frozen
+(no cell added, removed or moved), slack (setup +13.0 ps at SS), bench and
+gatesim, and failed equivalence and the RTL check: the name
+`u_regs/done_irq` denotes the DONE flag in the layout and the new output
+register in the patched RTL. Both stand in `signoff/pending` with their
+figures (runs/019). Release 1.2 below remains the signed-off release.
 
 **RTL freeze.** The RTL was frozen at commit `bf4b654`. Commit `2545bde`
 changes it for two reasons, given in its message: the lane count, from the
@@ -82,7 +80,7 @@ The figures come from the recording run of runs/016 on commit `2545bde`,
 release 1.2, except the register-file read-port row, which comes from the
 check as it now is, run on the release 1.3 base of runs/018 (same RTL).
 Later commits add the spare cells of release 1.3 and the change of release
-1.4, whose figures are in runs/017 and runs/018 until 1.3 signs off.
+1.4, whose figures are in runs/017 to runs/019 until 1.3 signs off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -206,13 +204,13 @@ and installs the plain Debian packages it calls.
 | `make clock-tree-report` | where each register's clock arrives (tiles, leaves, levels) and a picture of the tree, `build/clock_tree_SS.png` |
 | `make pin-map` | writes `flow/pin_map.csv` from the placed floorplan; the committed map is frozen, and `make check-floorplan` fails on any pin that differs |
 | `make proof-check-done` | the k-induction proof that the default mutant draw's survivor changes no output |
-| `make eco` | the threshold-swap repair of setup and hold on the routed database, then the nets of `flow/base_reroute.txt` routed again on metal alone with every other wire held, streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
+| `make eco` | the threshold-swap repair of setup and hold on the routed database, then the nets of `flow/base_reroute.txt` routed again on metal alone with every other wire held and checked afresh with the router's rule checker (`eco/scratch_route.tcl`), streamed as the variant `eco`; `build/flow/logs/.../base/eco.log` names every endpoint left under its margin |
 | `make check-regfile-ports`, `check-regfile-ports-spoiled` | each register-file read port's worst path through its read data from any startpoint, with the address, entry and bypass figures; the spoiled run must fail |
 | `make signoff` | every missing stage, the ECO, the whole sign-off of the delivered variant `eco` and the project's own checks, on 8 threads; then, since `eco/interrupt_enables.patch` is in the tree, release 1.4's change on that base (`make signoff-irq`) and its own sign-off; the last lines say which of the two passed. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` anew. `SIGNOFF_VARIANT=base` signs off the flow's result before the ECO instead, which misses setup at SS (-16.8 ps, runs/018) and holds the M2 marker that the reroute mends, so it fails |
 | `make signoff-base` | the same without the change: the release 1.3 base alone (`SIGNOFF_CHANGE=` does the same) |
 | `make check-spares`, `check-spares-spoiled` | every spare group against the list that placed it; the spoiled runs must fail |
 | `make check-base-digest` | the base's instances (master, place, orientation, fill included) against `runs/base_digest.txt`; `make eco-swaps` writes the ECO's swap list to `flow/base_swaps.txt`, which a rebuild applies |
-| `make eco-synth`, `eco-patch`, `eco-irq` | release 1.4: the patched copy and its synthesis, the netlist difference mapped onto the spare kinds, and the metal-only change on the signed-off base as the variant `irq`, routed in a scratch session with every other wire held (`eco/scratch_route.tcl`) |
+| `make eco-synth`, `eco-patch`, `eco-irq` | release 1.4: the patched copy and its synthesis, the netlist difference mapped onto the spare kinds, and the metal-only change on the signed-off base as the variant `irq`, routed in a scratch session with every other wire held, then checked afresh with the router's rule checker, each corner spacing on a touched net mended by lengthening its line end and any other marker by routing its nets again (`eco/scratch_route.tcl`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make views-check` | the abstract against the GDS and each timing model against the block's own port timing |
 | `make views-check-spoiled` | both checks on spoiled copies of the views, each of which must fail |
@@ -266,17 +264,16 @@ chains in the database. Each was seen to fail on a broken input.
 
 ## Open work
 
-* Release 1.3: a clean-checkout build of a commit with the reroute stage,
-  its sign-off, release run, views and view checks. The reroute mends the
-  one routing marker of runs/017 and runs/018 (`net11068`); the detailed
-  router does not report such corner-spacing markers, so another build may
-  meet others.
-* Release 1.4: its sign-off failed routing and equivalence (runs/018). The
-  scratch route needs to keep clear of sign-off's corner-spacing rule on
-  M2 and M3 (six markers on the 48 nets it routed), and the patched RTL
-  needs register names that match the layout's (the base's flop
-  `u_regs/done_irq` stays the DONE flag, while the patched RTL gives that
-  name to the new output register).
+* Release 1.3: a clean-checkout build of one commit through sign-off, with
+  its release run, views and view checks. The fresh rule check of the
+  reroute stage found no marker on `net11068` in runs/019; the detailed
+  router does not report such corner-spacing markers, so another build of
+  the base may meet others on nets that no stage routes again.
+* Release 1.4: its sign-off fails equivalence and the RTL check (runs/019,
+  listed in `signoff/pending`). The patched RTL needs register names that
+  match the layout's: the base's flop `u_regs/done_irq` stays the DONE
+  flag, while the patched RTL gives that name to the new output register.
+  The change's record rows come from that one run (`--record`).
 * The read-port check reports the bypass column through the 23 of 69
   write-port nets that keep their RTL names; the figure that it judges has
   no startpoint list. Release 1.2's layout (runs/016) was not rebuilt, so
