@@ -123,7 +123,11 @@ runs/018 found: the layout's flop ``u_regs/done_irq`` is the DONE flag,
 while the patched RTL gives that name to the new output register (a spare
 flop in the layout). The five items stand in ``signoff/pending``; the
 record wrote the change's 16 figures to ``runs/signoff.csv`` (N/A, not
-compared).
+compared). A second run of equiv and rtl alone on the same layout, with
+those rows in place (``--only equiv,rtl``), gave SIGNOFF PARTIAL with both
+checks open and every failing item under its row; equiv then named 1 of
+10,948 registers (``u_regs.done_irq`` alone) where the full run had named 3
+of 10,895, and rtl gave the same 78 of 11,108.
 
 Figures: setup +13.0 / +146.9 / +201.9 ps and hold +20.9 / +16.5 /
 +10.5 ps at SS / TT / FF; power 61.59 mW; IR drop 1.20%; wire 702,851 um;

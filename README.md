@@ -60,7 +60,9 @@ sign-off (`signoff/cardinal_rrt_irq.toml`) passed routing and drc, frozen
 gatesim, and failed equivalence and the RTL check: the name
 `u_regs/done_irq` denotes the DONE flag in the layout and the new output
 register in the patched RTL. Both stand in `signoff/pending` with their
-figures (runs/019). Release 1.2 below remains the signed-off release.
+figures, and a second run of the two checks on the same layout gave them
+open rather than failed (runs/019). Release 1.2 below remains the
+signed-off release.
 
 **RTL freeze.** The RTL was frozen at commit `bf4b654`. Commit `2545bde`
 changes it for two reasons, given in its message: the lane count, from the
